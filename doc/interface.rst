@@ -1,0 +1,359 @@
+Parrotlet-HDR interface
+=======================
+
+The block has three AXI4-Stream ports on ``clk_core`` (pixels in, state in,
+state out) and an AXI4-Lite slave on ``clk_axil``. Everything needed to verify
+the block from its pins is given here. The arithmetic is defined in the design
+plan (*Parrotlet-HDR design plan*, Pixel arithmetic).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 120 MHz
+   * - ``clk_axil``
+     - in
+     - 1
+     -
+     - register bus clock, ``clk_core`` divided by two, rising edges aligned
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_axil_n``
+     - in
+     - 1
+     - async
+     - register bus reset, active low
+   * - ``pix_in_tdata``
+     - in
+     - 24
+     - core
+     - two U12 samples, even column in bits 11:0, odd column in 23:12
+   * - ``pix_in_tuser``
+     - in
+     - 1
+     - core
+     - start of frame
+   * - ``pix_in_tlast``
+     - in
+     - 1
+     - core
+     - end of line
+   * - ``pix_in_tvalid``, ``pix_in_tready``
+     - in, out
+     - 1
+     - core
+     - handshake
+   * - ``state_in_tdata``
+     - in
+     - 72
+     - core
+     - prior state of the same two pixels (state word)
+   * - ``state_in_tuser``, ``state_in_tlast``
+     - in
+     - 1
+     - core
+     - start of frame, end of line
+   * - ``state_in_tvalid``, ``state_in_tready``
+     - in, out
+     - 1
+     - core
+     - handshake
+   * - ``state_out_tdata``
+     - out
+     - 72
+     - core
+     - updated state (state word)
+   * - ``state_out_tuser``, ``state_out_tlast``
+     - out
+     - 1
+     - core
+     - start of frame, end of line
+   * - ``state_out_tvalid``, ``state_out_tready``
+     - out, in
+     - 1
+     - core
+     - handshake
+   * - ``axil_awaddr``, ``axil_araddr``
+     - in
+     - 12
+     - axil
+     - byte address
+   * - ``axil_awprot``, ``axil_arprot``
+     - in
+     - 3
+     - axil
+     - ignored
+   * - ``axil_awvalid``, ``axil_awready``, ``axil_wvalid``, ``axil_wready``
+     - in, out
+     - 1
+     - axil
+     - write address and data handshakes
+   * - ``axil_wdata``, ``axil_wstrb``
+     - in
+     - 32, 4
+     - axil
+     - write data and byte strobes
+   * - ``axil_bresp``, ``axil_bvalid``, ``axil_bready``
+     - out, out, in
+     - 2, 1, 1
+     - axil
+     - write response
+   * - ``axil_arvalid``, ``axil_arready``
+     - in, out
+     - 1
+     - axil
+     - read address handshake
+   * - ``axil_rdata``, ``axil_rresp``, ``axil_rvalid``, ``axil_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - axil
+     - read data and response
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - static in ``func``
+     - scan shift enable, test mode (reset synchronizers bypassed)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - shift
+     - scan chains
+
+A state word holds two pixels, even column first. Each pixel is a radiance in
+U16.2 (18 bits) and then a variance in U18:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 17:0
+     - even-column radiance
+   * - 35:18
+     - even-column variance
+   * - 53:36
+     - odd-column radiance
+   * - 71:54
+     - odd-column variance
+
+Streams
+-------
+
+Every stream port has a register slice at the pins, so ``tready`` and every
+output come from flops and no path runs from one port to another. A slice
+holds two beats, so an input can take two beats while the block is not taking
+pairs. The usual AXI4-Stream rules apply: a transfer happens on a rising edge
+of ``clk_core`` with ``tvalid`` and ``tready`` both high, and the block holds
+``state_out_*`` stable while ``state_out_tvalid`` is high and
+``state_out_tready`` low. ``tready`` may fall without a transfer.
+
+The two inputs are joined. The block takes a pair only when both inputs hold a
+beat, so the n-th beat of ``pix_in`` in a frame is always processed with the
+n-th beat of ``state_in``. A frame is ``H`` lines of ``W/2`` beats. The first
+beat of a frame has ``tuser`` high, the last beat of each line has ``tlast``
+high, and no other beat has either. State out follows the same rules, two rows
+behind: its beat n of a frame carries the updated state of input beat n, and
+it carries ``tuser`` and ``tlast`` at the same beats as the input.
+
+A frame starts when both inputs present a beat with ``tuser`` high, ENABLE is
+set and the previous frame has left the pipeline. While ENABLE is clear and no
+frame is running, both inputs are held off (their slices fill and ``tready``
+falls). While ENABLE is set and no frame is running, each input drops beats
+whose ``tuser`` is low, and holds its start-of-frame beat until the other input
+presents one. Dropped beats set no flag. Clearing ENABLE during a frame lets
+that frame finish.
+
+After the last line of a frame, both inputs are held off during the flush of
+the last two rows and until the pipeline is empty, ``W + 16`` cycles at most
+with the sink ready. The next start of frame is accepted after that.
+
+Latency
+  The state word of pixel ``(r, c)`` leaves at most 16 cycles after the pair of
+  pixel ``(r+2, c)`` is accepted (the later of its two input transfers), when
+  the sink is ready and a line's beats follow each other with at most one idle
+  cycle between them. Each further idle cycle before the next beat of the line
+  adds one cycle. Rows ``H-2`` and ``H-1`` leave during the flush.
+
+Markers
+  On every joined beat inside a frame, each input's ``tuser`` and ``tlast``
+  must be high exactly where the frame's position says. A mismatch on an input
+  sets that input's sticky flag (STATUS.PIX_MARKER_ERROR or
+  STATUS.STATE_MARKER_ERROR) and aborts the frame. Back halves that have
+  started finish and leave on state out; rows stored in the line window are
+  discarded, so state out ends the frame short, and FRAME_COUNT does not
+  count it. Each input then drops beats up to its own next start of frame, and
+  the two are joined there again. A beat with ``tuser`` high that arrives where
+  it is not expected is not dropped: it is the start of the next frame.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses on ``clk_axil``. Bits not listed
+read as zero and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - bits
+     - reset
+     - meaning
+   * - 0x000
+     - CTRL
+     - RW
+     - [0] ENABLE
+     - 0
+     - frames may start
+   * - 0x004
+     - STATUS
+     - RO, W1C
+     - [0] BUSY (RO), [8] PIX_MARKER_ERROR (W1C), [9] STATE_MARKER_ERROR (W1C)
+     - 0
+     - BUSY is high from the start of a frame until its flush has left the
+       pipeline
+   * - 0x008
+     - FRAME_COUNT
+     - RO
+     - [15:0]
+     - 0
+     - frames completed, wraps
+   * - 0x00C
+     - KNOTS
+     - RO
+     - [4:0]
+     - ``KNOTS``
+     - knots per channel of the noise table
+   * - 0x010
+     - WIDTH
+     - RW
+     - [11:0]
+     - 1920
+     - pixels per line, a multiple of 4 from 64 to 2048
+   * - 0x014
+     - HEIGHT
+     - RW
+     - [11:0]
+     - 1080
+     - lines per frame, 4 to 4095
+   * - 0x018
+     - GAIN
+     - RW
+     - [12:0]
+     - 0x100
+     - exposure gain ``G``, U5.8
+   * - 0x01C
+     - GHOST_THRESHOLD
+     - RW
+     - [4:0]
+     - 8
+     - ghost when the 3x3 level sum is greater
+   * - 0x020 + 4*ch
+     - BLACK_LEVEL0..3
+     - RW
+     - [11:0]
+     - 0
+     - black level of channel ``ch``
+   * - 0x030 + 4*k
+     - THRESHOLD0..2
+     - RW
+     - [11:0]
+     - 0x040, 0x090, 0x190
+     - innovation thresholds ``T[k]``, U8.4
+   * - 0x100 + 4*i
+     - NOISE_TABLE[i]
+     - WO
+     - [19:0]
+     - none
+     - entry ``i`` for ``i < 4*KNOTS``: slope ``M`` in [19:10], base ``B`` in
+       [9:0]
+
+Responses
+  Every access gets OKAY except these, which get SLVERR and change nothing:
+  a write of WIDTH outside its legal set or HEIGHT outside 4 to 4095, a write
+  whose WSTRB is not 0xF, a write to FRAME_COUNT or KNOTS, a read of
+  NOISE_TABLE (read data 0), and any access to an address not in the table,
+  including NOISE_TABLE entries at or beyond ``4*KNOTS``.
+
+Handshakes
+  The slave takes a write only when AW and W are both valid, and raises
+  ``awready`` and ``wready`` together for one cycle. The response follows on
+  the next cycle and is held until ``bready``. A read is taken when ARVALID is
+  high and no read response is waiting; the data follows on the next cycle and
+  is held until ``rready``. Reads and writes are independent, and one of each
+  may be outstanding.
+
+Shadowing
+  CTRL, STATUS and the noise table act at once. WIDTH, HEIGHT, GAIN,
+  GHOST_THRESHOLD, BLACK_LEVEL and THRESHOLD are staging registers; the core
+  copies them into shadows on the ``clk_core`` edge that starts a frame, and a
+  frame uses its shadows throughout, flush included.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read and write of one register taken in the same ``clk_axil`` cycle
+     - the read returns the value before the write
+   * - staging write taken in the ``clk_axil`` cycle whose closing edge starts
+       a frame
+     - the new frame loads the old value; the new one applies from the next
+       frame
+   * - noise-table write and a lane read of the same entry on one
+       ``clk_core`` edge
+     - the read returns the old entry; reads on later edges return the new one
+   * - STATUS W1C write on the edge that a marker error sets the same flag
+     - the flag stays set
+   * - markers that disagree between the two inputs
+     - a marker error on the input whose marker is out of place; both flags
+       when both are
+   * - ENABLE cleared during a frame
+     - the frame finishes; no new frame starts
+   * - access in the first ``clk_axil`` cycle after ``rst_axil_n`` rises
+     - held off until the synchronizer releases (two ``clk_axil`` edges), then
+       completes normally
+   * - access in the first cycle after ``rst_core_n`` rises
+     - held off until the core synchronizer releases (two ``clk_core`` edges
+       and the next ``clk_axil`` edge), then completes normally
+   * - stream beat in the first ``clk_core`` cycle after ``rst_core_n`` rises
+     - ``tready`` is low until the synchronizer releases; the first beats are
+       dropped unless they start a frame
+
+Resets
+------
+
+While ``rst_core_n`` is low, ``pix_in_tready``, ``state_in_tready`` and
+``state_out_tvalid`` are low, and the register bus holds ``awready``,
+``wready`` and ``arready`` low, from the first ``clk_axil`` edge after the
+core reset has reached its flops. Beats in the slices and the pipeline are
+lost, the frame is abandoned, and STATUS and FRAME_COUNT clear. The noise
+table, the staging registers and CTRL keep their contents.
+
+While ``rst_axil_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
+and ``rvalid`` are low. The staging registers, CTRL and the table-write
+request return to their reset values on the second ``clk_axil`` edge after
+the pin falls. A response that was waiting is lost. The core finishes the
+current frame with its shadows; since ENABLE is then clear, no new frame
+starts.
+
+The noise table has no reset. Software loads it, and the staging registers,
+before setting ENABLE.

@@ -1,0 +1,396 @@
+Parrotlet-HDR design plan
+=========================
+
+Parrotlet-HDR is the recursive temporal HDR fusion engine of the camera SoC.
+The sensor alternates long and short exposures at 60 exposures per second, and
+for every pixel we keep a running radiance estimate and its variance in frame
+memory. Each new exposure arrives together with the stored state of the same
+pixels. We test each pixel against its prior, look at the test results of its
+same-colour neighbours two rows above and below, and then either restart the
+pixel from the new sample (a ghost) or blend the sample in with a Kalman gain.
+The updated state goes back to frame memory on a third stream.
+
+The block is one flat level, ``parrotlet_hdr``, closed on IHP SG13G2 at
+120 MHz. It has two lanes, a noise table of ``4*KNOTS`` entries in flops, six
+line-window SRAMs and one level-memory SRAM. The block is flat, so no
+hierarchical timing is needed.
+
+Ports and registers are specified in the interface description
+(*Parrotlet-HDR interface*), and the SoC-side rules in *Parrotlet-HDR
+integration notes*. This plan covers the function, the arithmetic, the
+microarchitecture, clocking, the floorplan and the budgets behind them.
+
+Throughput
+----------
+
+Two lanes take one Bayer pair per cycle, which is 240 Mpixel/s at 120 MHz.
+The sensor gives 2 Mpixel at 60 exposures per second with blanking, which is
+149 Mpixel/s, so a source at sensor rate offers a pair on about 62% of the
+cycles. Lane 0 takes the even column of each pair and lane 1 the odd column.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - code range
+   * - sample ``s``
+     - U12
+     - 0 to 4095
+   * - black level ``b``
+     - U12
+     - 0 to 4095
+   * - exposure gain ``G``
+     - U5.8 (13 bits)
+     - 0 to 8191 (0 to 31.996)
+   * - radiance ``x``, normalized sample ``z``
+     - U16.2 (18 bits)
+     - 0 to 262143
+   * - variance ``P``, noise variance ``R``
+     - U18, in radiance units squared
+     - 0 to 262143
+   * - innovation thresholds ``T0..T2``
+     - U8.4 (12 bits), in units of the innovation variance
+     - 0 to 4095
+   * - ghost threshold ``GT``
+     - U5
+     - 0 to 31
+   * - gain ``K``
+     - U0.12
+     - 0 to 4095
+
+All arithmetic below is on the integer codes.
+
+Pixel arithmetic
+----------------
+
+The same steps run on every pixel. ``ch`` is the Bayer channel,
+``2*(row mod 2) + (column mod 2)``.
+
+Normalizer
+  ``c = max(s - b[ch], 0)`` and ``z = min(262143, (c*G + 32) >> 6)``. The
+  product is ``c*G/256`` in radiance units, times 4 for the U16.2 code,
+  rounded to nearest with ties up and saturated.
+
+Noise variance
+  The knot is ``k = (c*KNOTS) >> 12``, so the 4096 codes of the corrected
+  sample are split into ``KNOTS`` equal segments for any knot count from 8 to
+  16. The table entry is ``E = table[ch*KNOTS + k]``, with the base
+  ``B = E[9:0]`` in units of 128 and the slope ``M = E[19:10]`` in U5.5.
+  ``R = (4096*B + M*c + 16) >> 5``. The largest value is 261856, so ``R``
+  never leaves U18 and needs no saturation.
+
+Innovation test
+  ``d = z - x`` (signed, 19 bits) and ``S = P + R`` (19 bits). The level is the
+  number of thresholds ``k`` in 0, 1, 2 for which ``d*d > T[k]*S``. Because
+  ``d`` is in quarter units and ``T`` has four fraction bits, this is
+  ``(d/4)^2 > (T/16)*S`` in radiance units. Thresholds need not be ordered.
+
+Ghost flag
+  The sum of the nine levels at rows ``r-2, r, r+2`` and columns
+  ``c-2, c, c+2`` (the same colour), where a level outside the frame counts as
+  zero. The pixel is a ghost when the sum is greater than ``GT``. ``GT`` of 27
+  or more turns ghost detection off.
+
+Gain
+  ``K = 0`` when ``S = 0``, otherwise
+  ``K = min(4095, round_half_even(4096*P/S))``. ``P >= 8191*R`` rounds to 4096,
+  which saturates to 4095.
+
+Update
+  A ghost restarts the pixel: ``x' = z`` and ``P' = R``. Otherwise
+  ``x' = clamp(x + ((K*d + 2048) >> 12), 0, 262143)`` and
+  ``P' = clamp(P - ((K*P + 2048) >> 12), 0, 262143)``, where ``>>`` is an
+  arithmetic shift, so both products round to nearest with ties up. With
+  ``K <= 4095`` neither clamp can act on a legal prior, but both are built.
+
+The front half of a lane runs the normalizer, noise variance and innovation
+test on the row that arrives (row ``r+2``) against its prior from the state
+input. The back half runs the normalizer and noise variance again on row ``r``,
+read back from the line window, then the gain and the update.
+
+Frames and lines
+----------------
+
+Width ``W`` is a multiple of 4 from 64 to 2,048 pixels and height ``H`` is 4
+to 4,095 rows. A frame starts when both inputs present their start-of-frame
+marker, the ENABLE bit is set and the previous frame has left the pipeline.
+The shadow registers load at that moment. A line is ``W/2`` beats, and the last
+beat of a line carries the end-of-line marker on both inputs.
+
+The state of row ``r`` leaves when row ``r+2`` passes, so the output stream
+runs two rows behind the input. After the last row, the block flushes rows
+``H-2`` and ``H-1`` from the line window at one pair a cycle, which takes
+``W + 1`` cycles with the sink ready. Both inputs are held off during the flush
+and until the last pair has passed every stage that uses a shadow register, so
+a frame never sees the next frame's settings. The next start of frame can be
+accepted ``W + 16`` cycles after the last pair of a frame at the earliest. The
+sensor's vertical blanking is tens of lines, far more than that; a source that
+sends frames back to back is held off for those cycles and loses nothing.
+
+A marker out of place aborts the frame (see *Parrotlet-HDR interface*,
+Markers). Pairs whose back half has started finish with the old settings, the
+rows stored in the line window are discarded, and the next frame's first state
+word carries the start-of-frame marker again.
+
+Microarchitecture
+-----------------
+
+Each stream port has a two-entry register slice at the pins. The two input
+slices are joined: a pair is taken from them only when both hold a beat. A
+taken pair opens a pipeline slot. A slot carries the front half of the pair
+``(r+2, p)`` and the back half of the pair ``(r, p-1)``, because the back half
+of a pair needs the level of its right same-colour neighbour. The back half of
+the last pair of a line rides in the slot after the end of line, whether that
+slot holds the next line's first pair or a bubble. The first pair of a line
+carries no back half. The flush makes slots of virtual pairs for rows ``H``
+and ``H+1``, whose levels are zero and which write nothing.
+
+Every stage carries a valid bit. The pipeline advances every cycle unless the
+state-out slice is full. That stall is a flop (the slice's full flag) and
+drives the enable of every stage clock gate, so the datapath registers need no
+enable multiplexers. Memory accesses are issued only in advancing cycles.
+
+Stages, counted from the edge that takes the trigger pair from the input
+slices (cycle numbers of the latency budget in brackets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - front half (row r+2)
+     - back half (row r)
+     - memories and control
+   * - take (2)
+     - pair from the slices
+     -
+     - line-window read (first pair of a word) or write (second pair)
+   * - R0 (3)
+     - black level, knot, table address
+     - same, on the word captured from the line window
+     -
+   * - R1 (4)
+     - table read, ``c*G``
+     - table read, ``c*G``
+     -
+   * - R2 (5)
+     - ``z``, ``R``, ``S``, ``d``
+     - ``z``, ``R``, ``S``, ``d``, first quotient bit ``P >= R``
+     -
+   * - R3 (6)
+     - ``d*d``, ``T[k]*S``
+     - quotient bits 2 and 3
+     -
+   * - R4 (7)
+     - three compares
+     - quotient bits 4 and 5
+     -
+   * - R5 (8)
+     - level
+     - quotient bits 6 and 7
+     - level-memory read (first pair of a word) or masked write (second pair)
+   * - R6 (9)
+     -
+     - quotient bits 8 and 9
+     - level-memory data captured
+   * - R7 (10)
+     -
+     - quotient bits 10 and 11
+     - 3x3 window and sums
+   * - R8 (11)
+     -
+     - quotient bits 12 and 13
+     - ghost compare
+   * - R9 (12)
+     -
+     - round and saturate ``K``, partial products of ``K*d`` and ``K*P``
+     -
+   * - R10 (13)
+     -
+     - products with rounding
+     -
+   * - R11 (14)
+     -
+     - update, clamps, ghost select
+     - into the state-out slice
+   * - (15)
+     -
+     -
+     - state word on the port
+
+The divider is a restoring divider of two quotient bits a stage. It produces
+the 12 bits of ``K``, a round bit and a remainder, and rounds with ties to
+even. The ``K = 4096`` case and ``S = 0`` are handled in R9.
+
+Line window
+~~~~~~~~~~~
+
+A word holds four pixels of 48 bits (sample, prior radiance and prior
+variance), 192 bits over three 512x64 macros: X holds 64 bits of lane 0, Y
+64 bits of lane 1, and Z the remaining 32 bits of each lane. Rows of even
+parity live in bank 0 and rows of odd parity in bank 1; when row ``r+2``
+arrives, its bank holds row ``r``. Word ``w`` is read when its first pair is
+taken and written with row ``r+2`` at the same address when its second pair is
+taken, so a bank alternates a read and a write at one address. DOUT holds until
+the next read, and the capture register loads only in the advancing cycle
+after a read, so a stall between read and use loses nothing. Lines of 2,048
+pixels are 512 words.
+
+Level memory
+~~~~~~~~~~~~
+
+The level memory holds rows ``r-2`` to ``r+1``, one byte per row in byte
+``row mod 4``, four pixels of 2 bits per byte, one word for four columns. Word
+``w`` is read in R5 of its first pair and written in R5 of its second pair,
+with the bit mask enabling only byte ``(r+2) mod 4``. Because the read and the
+write happen at the same stage of two different slots, they never meet in one
+cycle, whatever the gaps in the source. The write needs no read-modify-write,
+so the read-to-write lag that limits narrow lines does not exist here. Row
+``r+2``'s levels come straight from the front half. Levels of rows before the
+frame (row ``r-2`` while ``r < 2``) and of the flushed rows ``H`` and ``H+1``
+are forced to zero.
+
+Noise table
+~~~~~~~~~~~
+
+``4*KNOTS`` entries of 20 bits in flops, with four read ports (the front and
+back half of each lane) and one write port from the register bus. Each read
+port is a registered address to a registered entry in one cycle. Every entry
+has its own clock gate, enabled by its write, and the entry registers of the
+read ports sit behind the stage clock gates. A write takes effect at once; a
+read in the same cycle as a write to the same entry returns the old entry.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A pixel's state must leave at most 16 cycles after the pixel two rows below it
+is accepted. Cycle 0 is the acceptance of pair ``(r+2, p)`` at the ports. Its
+right neighbour, accepted in cycle 1 when the line has no gaps, is the trigger
+of the back half of ``(r, p)``, and the state word is on the port in cycle 15.
+A gap of ``g`` cycles before the right neighbour adds ``g``, so the bound holds
+while a line's pairs follow each other with at most one idle cycle between
+them, which covers a source at sensor rate. The last pair of a line rides in
+the slot after the end of line and also leaves in cycle 15. The bench reports
+the worst case as ``update_latency_cycles`` in the workload run and in the run
+paced at sensor rate.
+
+SRAM read budget
+~~~~~~~~~~~~~~~~
+
+The slow-corner read takes about 6.5 ns of the 8.33 ns period. Each macro sits
+behind a wrapper that ties the BIST inputs off, ties A_DLY high and registers
+DOUT straight at the macro, so nothing sits between DOUT and its capture flop.
+Setup uncertainty takes 0.25 ns and the capture flop's setup about 0.15 ns,
+which leaves about 1.4 ns for the clock skew between macro and flop and for
+DOUT wiring. The macros may be clocked ahead of their capture flops.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - used by
+   * - core
+     - ``clk_core``
+     - 8.333 ns
+     - lanes, line window, noise table, shadows, streams, frame control
+   * - register bus
+     - ``clk_axil``
+     - 16.666 ns
+     - AXI4-Lite slave and staging registers
+
+``clk_axil`` is made outside the block by dividing ``clk_core`` by two. Its
+rising edge coincides with every other rising edge of ``clk_core`` at the pins,
+within 100 ps. The two clocks are timed together as synchronous clocks, and
+the register bus needs no synchronizers. Every staging-to-shadow, table-write
+and status path crosses between them, so the two trees are balanced to each
+other. A path from ``clk_axil`` to ``clk_core`` has one core period, and a path
+back has one core period too, because the core edge between two bus edges
+launches it.
+
+Each reset is active low and enters its own synchronizer. ``*_arst_n`` asserts
+at once and releases on the second clock edge after the pin, for the flops that
+must stop at once (stream and bus handshakes). ``*_srst_n`` asserts and releases
+on clock edges, two edges after the pin, for every flop whose output crosses to
+the other domain and for the flops that feed them, so that every flop of a
+crossing leaves and enters reset on one known edge. In test mode both are
+driven straight from the pin.
+
+* While ``rst_core_n`` is asserted, no stream accepts or presents a transfer
+  and the register bus accepts nothing. The noise table and the staging
+  registers keep their contents. After release each input drops beats up to
+  its own next start of frame.
+* While ``rst_axil_n`` alone is asserted, the register bus accepts nothing,
+  the staging registers and the table-write request return to their reset
+  values on a bus clock edge, and the ENABLE bit is clear. The current frame
+  finishes with its shadows, and no new frame starts until software sets
+  ENABLE again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 120 MHz and 60 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both clock ports carry the 25 MHz shift clock, edge aligned
+
+Setup uncertainty is 3% of each period (0.25, 0.5 and 1.2 ns) and hold
+uncertainty 50 ps. Derates are 5% early and late on cells and nets. Full scan
+uses eight chains stitched by location. A chain changes clock domain only
+through a lockup latch, the longest is at most 10% above the mean, and the
+SRAMs stay out of the chains. Clock gates are ``sg13g2_slgcp_1`` with their
+test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west, sized so that the
+synthesized standard cells and the macros fill 52% of the core. The macros
+take 6 x 784.48 x 191.34 + 416.64 x 191.34 = 0.980 mm2. With 0.62 mm2 of
+cells after scan the core is 3.08 mm2, about 2,220 by 1,390 um.
+
+* The six line macros stand as vertical strips along the north edge, rotated
+  to 191 um wide and 784 um tall, in three pin-facing pairs (X, Z, Y from west
+  to east). Each pair faces a channel of about 150 um that holds the capture
+  flops and opens south into the lanes. Three pairs take 3 x (2 x 191 + 150) =
+  1,596 um of the width.
+* Lane 0 sits under the X pair, the noise table under the Z pair between the
+  lanes, lane 1 under the Y pair. Front halves lie along the south edge next to
+  the stream pins, back halves nearer the channel mouths. About 600 um of core
+  height remains below the strips.
+* The level memory sits unrotated at the north-east corner with its pins
+  facing south. Its Metal4 supply bars run north-south like the TopMetal1
+  straps, so it gets its own Metal5 stripes across them.
+* The register bank, reset synchronizers and scan ports sit at the west edge.
+* Macros get a placement halo, and channel mouths partial placement blockages.
+
+All three streams leave on the south edge in the order of the ISP stream hub,
+recorded at RTL freeze in the integration notes. The register bus, clocks,
+resets and scan use the west edge. The north and east edges have no pins.
+
+Signals use Metal1 to Metal5 and the power grid Metal5 and TopMetal1.
+TopMetal2 belongs to the chip. The block's supply pins are its TopMetal1
+straps, and static drop stays within 3% per rail.
+
+Size
+----
+
+The noise table's knot count is the main size parameter. It has no effect on
+throughput. ``KNOTS`` is a parameter of the top, set after the first synthesis
+to bring the cell count nearest 32,000; the count and the choice are recorded
+in the run records.
