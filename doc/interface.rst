@@ -288,7 +288,9 @@ Responses
   a write of WIDTH outside its legal set or HEIGHT outside 4 to 4095, a write
   whose WSTRB is not 0xF, a write to FRAME_COUNT or KNOTS, a read of
   NOISE_TABLE (read data 0), and any access to an address not in the table,
-  including NOISE_TABLE entries at or beyond ``4*KNOTS``.
+  including NOISE_TABLE entries at or beyond ``4*KNOTS`` and addresses that
+  are not a multiple of 4. The legality of WIDTH and HEIGHT is judged on the
+  register's own bits; higher data bits are ignored.
 
 Handshakes
   The slave takes a write only when AW and W are both valid, and raises
@@ -350,10 +352,14 @@ table, the staging registers and CTRL keep their contents.
 
 While ``rst_axil_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
 and ``rvalid`` are low. The staging registers, CTRL and the table-write
-request return to their reset values on the second ``clk_axil`` edge after
+request return to their reset values on the third ``clk_axil`` edge after
 the pin falls. A response that was waiting is lost. The core finishes the
 current frame with its shadows; since ENABLE is then clear, no new frame
 starts.
+
+Each reset must be held low for at least three cycles of its own clock. A
+shorter pulse can drop the handshakes without resetting the logic behind
+them.
 
 The noise table has no reset. Software loads it, and the staging registers,
 before setting ENABLE.

@@ -1,0 +1,128 @@
+Parrotlet-HDR design review
+===========================
+
+The plan was read against the requirements by reviewers who had no part in
+it. Each finding below was shown with a concrete failing case. The plan and
+this specification already carry the fixes. A second reading of the plan gave
+the findings R1 to R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - Stages moved only when a new pair arrived, so at 1080p60 the last pairs
+       of a row waited through the horizontal blanking for the next row, about
+       830 cycles against a bound of 16.
+     - high
+     - Every stage has a valid bit and the pipeline advances unless the output
+       slice is full. The back half of the last pair of a line rides in the
+       slot after the end of line.
+     - bench runs ``workload`` and ``paced``, figure ``update_latency_cycles``
+   * - D2
+     - The end-of-frame flush holds the inputs off for about ``W`` cycles, so
+       small frames sent back to back lose a fifth of the throughput.
+     - high
+     - The flush runs in the vertical blanking, which the sensor gives many
+       times over. The throughput figure counts cycles in which the source
+       offers a pair. Overlapping the flush with the next frame would need a
+       second shadow set and was not taken.
+     - bench runs ``workload`` (``mpixel_per_s``) and ``back_to_back``
+   * - D3
+     - Thirteen quotient bits at about 2.65 ns a bit do not fit in four or five
+       stages at the slow corner, and the first budget had no spare cycle.
+     - high
+     - The first quotient bit (``P >= R``) is taken in the S stage and the
+       divider gives two bits a stage over six stages. The budget is 15
+       cycles.
+     - placed timing at the slow corner, latency figure
+   * - D4
+     - ``P = 262143`` with ``R = 32`` rounds ``K`` to 4096, which wraps to 0
+       in U0.12. ``P = R = 0`` divides by zero.
+     - medium
+     - ``K`` saturates at 4095 after rounding and ``S = 0`` gives ``K = 0``, in
+       the model and the specification.
+     - bench run ``extremes``, model unit tests
+   * - D5
+     - Without markers on the state input, a core reset in mid-frame joined
+       every later pixel to another pixel's state.
+     - high
+     - The state input carries start-of-frame and end-of-line markers, both
+       inputs are checked on every beat, and after a core reset or a marker
+       error each input drops beats up to its own start of frame.
+     - bench runs ``reset_core`` (inputs one beat apart) and ``markers``
+   * - D6
+     - A bus reset just before a start of frame could load a torn shadow or
+       clip a table entry's gate enable, and the next frame would start on
+       reset values.
+     - medium
+     - Staging registers and the table-write request reset on a bus clock
+       edge, and the bus reset clears ENABLE.
+     - bench run ``reset_axil``
+   * - D7
+     - At a width of 4 a level word is read again before its write lands, and
+       a height of 1 flushes rows that do not exist.
+     - medium
+     - Width is a multiple of 4 from 64 to 2,048 and height at least 4, and
+       an illegal write gets SLVERR.
+     - bench runs ``registers`` and ``sizes``
+   * - D8
+     - The level memory's Metal4 supply bars run parallel to the TopMetal1
+       straps, so no strap crosses them.
+     - medium
+     - Metal5 stripes across the level memory, joined to TopMetal1.
+     - floorplan check, grid and drop checks of the first full pass
+   * - D9
+     - The locked cell limit is twice the 32,000-cell estimate.
+     - not adopted
+     - The limit is a ceiling against runaway growth. The count is reported
+       against 32,000 from the first synthesis, and the knot count is set to
+       come nearest it.
+     - synthesis report in the run records
+   * - R1
+     - With a read-modify-write about nine cycles after the read, a one-cycle
+       gap in the source makes a level-memory read and a write meet on the
+       single port.
+     - high
+     - Each row owns one byte of a level word (row mod 4) and is written alone
+       through the bit mask. The read and the write happen at the same stage
+       of two different slots, so they never meet.
+     - bench runs ``stalls`` and ``paced``
+   * - R2
+     - Frames sent back to back with different gains: the next frame's
+       shadows load while the old frame's last flushed pairs still use the
+       gain and black level.
+     - high
+     - The next start of frame is taken only when the pipeline is empty.
+     - bench run ``back_to_back`` (gains 1.0 and 16.0 alternating)
+   * - R3
+     - A synchronous reset from a pin that asserts asynchronously reaches
+       some staging flops one edge before others, and a start of frame in
+       between can load gain 0 for a whole frame.
+     - medium
+     - Each reset has a second synchronizer whose output asserts and releases
+       on clock edges. It resets every flop that crosses to the other domain
+       and the flops that feed them. Only the handshake outputs see the
+       asynchronous form.
+     - bench runs ``reset_axil`` and ``reset_core``, crossing check
+   * - R4
+     - A source at sensor rate has one-cycle gaps inside lines, which adds a
+       cycle of latency, and the figure was printed only for runs without
+       such gaps.
+     - medium
+     - The bench prints the figure in a run paced at sensor rate, and the
+       limit of 16 stays.
+     - bench run ``paced``
+   * - R5
+     - The plan did not say what state out does with a frame that a marker
+       error cuts short, nor whether an early start-of-frame beat is kept.
+     - medium
+     - Started back halves finish, stored rows are discarded, the next
+       frame's first state word carries the start-of-frame marker, and an
+       early start-of-frame beat is kept.
+     - bench run ``markers``, model unit tests

@@ -1,0 +1,94 @@
+Parrotlet-HDR integration notes
+===============================
+
+Parrotlet-HDR sits between the ISP stream hub and the frame-memory ports of
+the SoC. It takes pixels and the stored state of the same pixels on two
+AXI4-Stream inputs and returns the updated state on a third. These notes give
+what the SoC must provide around the block. Ports and registers are in
+*Parrotlet-HDR interface*.
+
+Clocks
+------
+
+``clk_axil`` must be ``clk_core`` divided by two in the SoC's clock
+generator, with its rising edge on every other rising edge of ``clk_core``.
+Both clocks are timed together inside the block as synchronous clocks, and no
+path between them has a synchronizer. The two pins must therefore arrive
+within 100 ps of each other at the block's west edge. The block's constraints
+model that window as source latency on ``clk_axil``, and the two clock trees
+inside the block are balanced to each other.
+
+In scan shift both clock pins carry the same 25 MHz tester clock, edge
+aligned, with ``scan_en`` and ``test_mode`` high.
+
+Resets
+------
+
+Each reset may be asserted at any time, alone or together with the other,
+without a clock. Each is synchronized inside the block, so the SoC needs no
+reset synchronizer of its own. The core takes two ``clk_core`` edges and the
+register bus two ``clk_axil`` edges after release before they accept
+transfers. ``test_mode`` bypasses both synchronizers.
+
+Software sequence
+-----------------
+
+1. Write the noise table (``4*KNOTS`` entries, read KNOTS first) and the
+   staging registers.
+2. Set CTRL.ENABLE.
+3. For each frame, write the next frame's staging registers any time after
+   the current frame has started (STATUS.BUSY high) and before the next frame
+   starts. An exposure pair with different gains needs its gain, black levels
+   and thresholds written in every frame's window.
+4. Poll FRAME_COUNT or STATUS to follow progress. STATUS marker flags are
+   cleared by writing one.
+
+Noise-table entries are not shadowed. A write changes the entry for the next
+pixel that reads it, so a table that depends on the exposure must be written
+in the vertical blanking.
+
+Blanking
+--------
+
+The block takes one pair a cycle and runs at 240 Mpixel/s against the
+sensor's 149 Mpixel/s. At the end of each frame it holds both inputs off for
+at most ``W + 16`` cycles of ``clk_core`` (1,936 cycles, 16.1 us at a width of
+1,920) while it flushes the last two rows. The sensor's vertical blanking
+covers this many times over. A source without blanking is held off and loses
+nothing. No blanking is needed between lines.
+
+The latency of 16 cycles from a pixel to the state of the pixel two rows above
+it holds while a line's beats arrive with at most one idle cycle between
+them, which is what a source at sensor rate gives.
+
+Supply
+------
+
+The block's supply pins are its TopMetal1 straps (VDD and VSS). TopMetal2 is
+the SoC's, and the SoC's TopMetal2 grid must cross the block's straps and
+drop vias onto them. Static drop inside the block is held to 3% of the supply
+with the supply applied at those crossings. The SoC's own grid drop adds to
+this, so the SoC's budget for its grid must leave the block its 3%.
+
+Signals use Metal1 to Metal5 only, so the SoC may route over the block on
+TopMetal2 alone.
+
+Pins
+----
+
+All three streams leave on the south edge, next to the ISP stream hub. The
+register bus, clocks, resets and scan ports are on the west edge. The north
+and east edges have no pins.
+
+South-edge port order
+~~~~~~~~~~~~~~~~~~~~~
+
+The order follows the ISP stream hub and is recorded here and in the pin
+placement script at RTL freeze. Until then the flow places the streams in the
+order of the port list, west to east.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the GDS, LEF, Liberty for the slow, typical and fast
+corners, the netlist, SPEF and the SDC of each mode into ``build/handoff``.
