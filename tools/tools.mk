@@ -1,0 +1,24 @@
+# SYNTHESIS, LAYOUT, SIMULATION AND EQUIVALENCE
+SYNTH := gatesyn
+PNR   := laypnr
+SIM   := poppy
+EQUIV := eqcheck
+
+# gatesyn reads constraints in a confined interpreter, which may source the
+# port-budget helper only from its own folder.
+SIGNOFF_SDC_DIR := /opt/signoff
+export SIGNOFF_SDC_DIR
+
+# $(call run_synth,LOG)
+run_synth = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(1) 2>&1
+
+# $(call run_equiv,WORK_DIR): proves $(SYNTH_DIR)/synth.v equal to the RTL
+run_equiv = SYNTH=$(SYNTH) EQUIV=$(EQUIV) sh tools/equiv.sh $(1) $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# $(call run_pnr,SCRIPT,LOG)
+run_pnr = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
+
+# $(call check_pnr_log,LOG): a constraint whose object list matches nothing
+# shows as one of these timer warnings, and fails the stage.
+PNR_UNMATCHED := STA-0138|STA-0349|STA-0350|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
+check_pnr_log = if grep -E '$(PNR_UNMATCHED)' $(1); then echo "$(1): constraints name objects that do not exist"; exit 1; fi
