@@ -1,0 +1,198 @@
+DESIGN_TOP := parrotlet_hdr
+FLOW_DIR   ?= build/flow
+THREADS    := 4
+RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
+
+# PROCESS KIT
+# Each view comes from the open flow's platform where it has one, else from
+# the kit, so that layout and sign-off read the same files.
+PDK_ROOT     ?= /opt/pdk
+FLOW_HOME    ?= /opt/orfs/flow
+KIT_DIR      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+LINE_MACRO   := RM_IHPSG13_1P_512x64_c2_bm_bist
+LEVEL_MACRO  := RM_IHPSG13_1P_512x32_c2_bm_bist
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2) $(KIT_DIR)/$(3)/$(1)/$(2)))
+
+TECH_LEF     := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+CELL_LEFS    := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell) \
+                $(call view,lef,$(LINE_MACRO).lef,sg13g2_sram) \
+                $(call view,lef,$(LEVEL_MACRO).lef,sg13g2_sram)
+# The macros' views come last, since the first Liberty file sets the units.
+SLOW_LIBERTY := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell) \
+                $(call view,lib,$(LINE_MACRO)_slow_1p08V_125C.lib,sg13g2_sram) \
+                $(call view,lib,$(LEVEL_MACRO)_slow_1p08V_125C.lib,sg13g2_sram)
+
+# CONSTRAINTS
+FUNC_SDC  := constraints/parrotlet_hdr_func.sdc
+SHIFT_SDC := constraints/parrotlet_hdr_shift.sdc
+
+# STAGES
+SYNTH_DIR     := $(FLOW_DIR)/synth
+EQUIV_DIR     := $(FLOW_DIR)/equiv
+FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
+SCAN_DIR      := $(FLOW_DIR)/scan
+GRID_DIR      := $(FLOW_DIR)/grid
+GLOBAL_DIR    := $(FLOW_DIR)/global_place
+PLACED_DIR    := $(FLOW_DIR)/placed
+TIMING_DIR    := $(FLOW_DIR)/timing
+PICTURE_DIR   := $(FLOW_DIR)/picture
+KEY_DIR       := $(FLOW_DIR)/keys
+
+SYNTH_SDC      := $(FUNC_SDC)
+EQUIV_BUDGET_S ?= 1200
+
+export DESIGN_TOP FLOW_DIR THREADS RTL_FILES TECH_LEF CELL_LEFS SLOW_LIBERTY PLATFORM_DIR
+export SYNTH_DIR SYNTH_SDC EQUIV_BUDGET_S
+
+include tools/tools.mk
+
+KEY          := python3 flow/stage_key.py
+STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
+
+# $(call timed,DIR,COMMAND): runs the command and keeps its wall time in DIR/runtime_ms
+timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start) / 1000000)) > $(1)/runtime_ms; exit $$status
+
+# A failed step leaves no result behind, so the next run repeats it.
+.DELETE_ON_ERROR:
+
+.PHONY: all synth equiv floorplan scan grid global-place place timing picture \
+        check-floorplan check-floorplan-bad check-constraints signoff-early ci-flow clean-flow FORCE
+FORCE:
+
+all: timing picture
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/synth.v
+
+$(KEY_DIR)/synth: FORCE
+	@$(KEY) $@ $(RTL_FILES) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) -- $(SLOW_LIBERTY) $(CELL_LEFS) $(THREADS)
+
+$(SYNTH_DIR)/synth.v: $(KEY_DIR)/synth
+	rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	$(call timed,$(SYNTH_DIR),$(call run_synth,$(SYNTH_DIR)/synth.log))
+	python3 flow/cell_count.py $(SYNTH_DIR)/cell_usage.rpt > $(SYNTH_DIR)/cells.rpt
+	cat $(SYNTH_DIR)/cells.rpt
+
+# EQUIVALENCE
+equiv: $(EQUIV_DIR)/passed
+
+$(KEY_DIR)/equiv: $(SYNTH_DIR)/synth.v FORCE
+	@$(KEY) $@ $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh -- $(SLOW_LIBERTY) $(THREADS) $(EQUIV_BUDGET_S)
+
+$(EQUIV_DIR)/passed: $(KEY_DIR)/equiv
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
+	$(call timed,$(EQUIV_DIR),$(call run_equiv,$(EQUIV_DIR)/work))
+	touch $@
+
+# FLOORPLAN
+floorplan: $(FLOORPLAN_DIR)/floorplan.odb
+
+$(KEY_DIR)/floorplan: $(SYNTH_DIR)/synth.v FORCE
+	@$(KEY) $@ $(SYNTH_DIR)/synth.v flow/floorplan.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(FLOORPLAN_DIR)/floorplan.odb: $(KEY_DIR)/floorplan
+	rm -rf $(FLOORPLAN_DIR) && mkdir -p $(FLOORPLAN_DIR)
+	$(call timed,$(FLOORPLAN_DIR),$(call run_pnr,flow/floorplan.tcl,$(FLOORPLAN_DIR)/floorplan.log))
+	$(call check_pnr_log,$(FLOORPLAN_DIR)/floorplan.log)
+
+# SCAN SWAP
+scan: $(SCAN_DIR)/scan_swap.odb
+
+$(KEY_DIR)/scan: $(FLOORPLAN_DIR)/floorplan.odb FORCE
+	@$(KEY) $@ $(FLOORPLAN_DIR)/floorplan.odb flow/scan_swap.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(SCAN_DIR)/scan_swap.odb: $(KEY_DIR)/scan
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call timed,$(SCAN_DIR),$(call run_pnr,flow/scan_swap.tcl,$(SCAN_DIR)/scan_swap.log))
+	$(call check_pnr_log,$(SCAN_DIR)/scan_swap.log)
+
+# POWER GRID
+grid: $(GRID_DIR)/grid.odb
+
+$(KEY_DIR)/grid: $(SCAN_DIR)/scan_swap.odb FORCE
+	@$(KEY) $@ $(SCAN_DIR)/scan_swap.odb flow/power_grid.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(GRID_DIR)/grid.odb: $(KEY_DIR)/grid
+	rm -rf $(GRID_DIR) && mkdir -p $(GRID_DIR)
+	$(call timed,$(GRID_DIR),$(call run_pnr,flow/power_grid.tcl,$(GRID_DIR)/grid.log))
+	$(call check_pnr_log,$(GRID_DIR)/grid.log)
+
+# GLOBAL PLACEMENT
+global-place: $(GLOBAL_DIR)/global_place.odb
+
+$(KEY_DIR)/global_place: $(GRID_DIR)/grid.odb FORCE
+	@$(KEY) $@ $(GRID_DIR)/grid.odb flow/global_place.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(GLOBAL_DIR)/global_place.odb: $(KEY_DIR)/global_place
+	rm -rf $(GLOBAL_DIR) && mkdir -p $(GLOBAL_DIR)
+	$(call timed,$(GLOBAL_DIR),$(call run_pnr,flow/global_place.tcl,$(GLOBAL_DIR)/global_place.log))
+	$(call check_pnr_log,$(GLOBAL_DIR)/global_place.log)
+
+# DETAILED PLACEMENT
+place: $(PLACED_DIR)/placed.odb
+
+$(KEY_DIR)/placed: $(GLOBAL_DIR)/global_place.odb FORCE
+	@$(KEY) $@ $(GLOBAL_DIR)/global_place.odb flow/detail_place.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(PLACED_DIR)/placed.odb: $(KEY_DIR)/placed
+	rm -rf $(PLACED_DIR) && mkdir -p $(PLACED_DIR)
+	$(call timed,$(PLACED_DIR),$(call run_pnr,flow/detail_place.tcl,$(PLACED_DIR)/placed.log))
+	$(call check_pnr_log,$(PLACED_DIR)/placed.log)
+
+# TIMING AT PLACEMENT
+timing: $(TIMING_DIR)/placed_timing.rpt
+
+$(KEY_DIR)/timing: $(PLACED_DIR)/placed.odb FORCE
+	@$(KEY) $@ $(PLACED_DIR)/placed.odb flow/timing_report.tcl flow/check_constraints.tcl $(STAGE_COMMON) $(SHIFT_SDC) -- $(THREADS)
+
+$(TIMING_DIR)/placed_timing.rpt: $(KEY_DIR)/timing
+	rm -rf $(TIMING_DIR) && mkdir -p $(TIMING_DIR)
+	$(call timed,$(TIMING_DIR),$(call run_pnr,flow/timing_report.tcl,$(TIMING_DIR)/timing.log))
+	$(call check_pnr_log,$(TIMING_DIR)/timing.log)
+	head -n 24 $(TIMING_DIR)/summary.rpt
+
+# Each mode's constraints are read on the placed design in a session of its
+# own. An unconstrained endpoint or a name that matches nothing fails.
+check-constraints: $(TIMING_DIR)/constraints_func.rpt $(TIMING_DIR)/constraints_shift.rpt
+
+$(TIMING_DIR)/constraints_%.rpt: $(TIMING_DIR)/placed_timing.rpt
+	CHECK_MODE=$* $(call run_pnr,flow/check_constraints.tcl,$(TIMING_DIR)/constraints_$*.log)
+	$(call check_pnr_log,$(TIMING_DIR)/constraints_$*.log)
+
+# PICTURE
+picture: $(PICTURE_DIR)/placed.png
+
+$(KEY_DIR)/picture: $(PLACED_DIR)/placed.odb FORCE
+	@$(KEY) $@ $(PLACED_DIR)/placed.def flow/picture.tcl flow/settings.tcl
+
+# The layout tool draws no pictures, so the open one reads the placed DEF.
+$(PICTURE_DIR)/placed.png: $(KEY_DIR)/picture
+	rm -rf $(PICTURE_DIR) && mkdir -p $(PICTURE_DIR)
+	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(PLACED_DIR)/placed.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/placed.def --start $(GRID_DIR)/grid.def \
+	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+
+# The check must fail on a placed design that breaks the targets.
+check-floorplan-bad:
+	mkdir -p $(FLOW_DIR)
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) > $(FLOW_DIR)/floorplan_bad.log 2>&1
+	cat $(FLOW_DIR)/floorplan_bad.log
+	grep -q "FAIL pin_sides" $(FLOW_DIR)/floorplan_bad.log
+	grep -q "FAIL macro_orientation" $(FLOW_DIR)/floorplan_bad.log
+	grep -q "FAIL scan_flops" $(FLOW_DIR)/floorplan_bad.log
+
+# SIGN-OFF, EARLY
+signoff-early: $(PLACED_DIR)/placed.odb
+	signoff run signoff/parrotlet_hdr.toml --early $(PLACED_DIR)/placed.def --out build/signoff-early
+
+# CI
+ci-flow: equiv timing check-constraints check-floorplan check-floorplan-bad signoff-early
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/equiv $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
+	  $(FLOW_DIR)/global_place $(FLOW_DIR)/placed $(FLOW_DIR)/timing $(FLOW_DIR)/picture $(KEY_DIR)

@@ -1,0 +1,73 @@
+# DESIGN
+set design_top parrotlet_hdr
+set flow_dir   $::env(FLOW_DIR)
+set threads    $::env(THREADS)
+
+# LIBRARIES
+set tech_lef     $::env(TECH_LEF)
+set cell_lefs    $::env(CELL_LEFS)
+set slow_liberty $::env(SLOW_LIBERTY)
+set rc_settings  $::env(PLATFORM_DIR)/setRC.tcl
+set func_sdc     constraints/parrotlet_hdr_func.sdc
+set line_master  RM_IHPSG13_1P_512x64_c2_bm_bist
+set level_master RM_IHPSG13_1P_512x32_c2_bm_bist
+
+# FLOORPLAN
+set site_name        CoreSite
+set track_x          0.48       ;# vertical tracks on Metal1 to Metal5, on the cells' pin grid
+set track_y          0.42       ;# horizontal tracks
+set core_utilization 0.52
+set aspect_ratio     1.6        ;# die width over height, long side east-west
+set core_margin      10.0       ;# least die-to-core distance, um
+set line_channel     150.0      ;# between the pin edges of a pair, um
+set pair_gap         20.0       ;# between the backs of neighbouring pairs, um
+set macro_halo       10.0       ;# placement keep-out around every macro, um
+set mouth_depth      40.0       ;# partial blockage above and below a channel mouth, um
+set mouth_density    50         ;# percent of the mouth the placer may fill
+
+# Line-window wrappers by word part, west to east. Bank 0 sits on the west
+# side of each channel with its pins facing east, bank 1 mirrors it.
+set line_pairs {
+  x {u_line_window.g_bank[0].u_x u_line_window.g_bank[1].u_x}
+  z {u_line_window.g_bank[0].u_z u_line_window.g_bank[1].u_z}
+  y {u_line_window.g_bank[0].u_y u_line_window.g_bank[1].u_y}
+}
+set level_wrapper u_level_memory.u_sram
+
+# PINS
+# Stream ports go on the south edge in this order from west to east, buses
+# from bit 0 up. Every other port goes on the west edge.
+set south_ports {
+  pix_in_tdata pix_in_tuser pix_in_tlast pix_in_tvalid pix_in_tready
+  state_in_tdata state_in_tuser state_in_tlast state_in_tvalid state_in_tready
+  state_out_tdata state_out_tuser state_out_tlast state_out_tvalid state_out_tready
+}
+set south_pin_layer Metal2
+set west_pin_layer  Metal3
+set pin_corner_gap  40.0        ;# kept free of pins at each end of an edge, um
+
+# POWER GRID
+set rail_width         0.44
+set strap_width        2.2      ;# TopMetal1
+set strap_pitch        75.6     ;# per net, VDD and VSS alternate every 37.8 um
+set strap_offset       37.8     ;# from the west edge of the core
+set level_stripe_width 2.0      ;# Metal5 across the level memory
+set level_stripe_pitch 15.12
+
+# SCAN
+set scan_enable_port scan_en
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# PLACEMENT
+set place_density   0.62
+set timing_driven   1
+
+# ROUTING LAYERS
+# Metal1 carries the rails and the cell pins, so signal routing starts on Metal2.
+set signal_layers {Metal2 Metal5}
+set grid_layers   {Metal1 Metal5 TopMetal1}
