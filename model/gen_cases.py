@@ -770,7 +770,7 @@ def read_case(directory):
 
 def main(arguments=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases of Parrotlet-HDR.")
-    parser.add_argument("--knots", type=int, default=12, help="knots per channel of the noise table")
+    parser.add_argument("--knots", type=int, default=8, help="knots per channel of the noise table (the top's default)")
     parser.add_argument("--out", type=pathlib.Path, default=DEFAULT_OUT, help="folder of the case folders")
     options = parser.parse_args(arguments)
     if not model.KNOTS_MIN <= options.knots <= model.KNOTS_MAX:

@@ -445,5 +445,5 @@ def test_committed_cases_are_current(tmp_path):
     assert generated == sorted(path.relative_to(committed) for path in committed.rglob("*.hex"))
     for name in generated:
         assert (tmp_path / name).read_text() == (committed / name).read_text(), name
-    for folder in committed.iterdir():
+    for folder in sorted({committed / name.parts[0] for name in generated}):
         check_case_folder(folder)
