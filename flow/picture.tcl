@@ -8,5 +8,5 @@ foreach lef $cell_lefs {
 }
 read_def $flow_dir/placed/placed.def
 
-# The power straps would hide the cells.
-save_image -width 640 -display_option {Layers/TopMetal1 false} $out_dir/placed.png
+# The Metal1 rails would hide the cells.
+save_image -width 640 -display_option {Layers/Metal1 false} $out_dir/placed.png
