@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. WNS and TNS are setup at the slow
+corner in mode ``func``; hold is at the fast corner. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC count
+     - core area (mm2)
+     - record
+   * - 002
+     - Set the noise table to 8 knots
+     - detailed placement, ideal clocks
+     - 0.776
+     - 0.000
+     - -
+     - -
+     - -
+     - 3.002
+     - first synthesis, knot count and placement
+   * - 001
+     - Route the placed design to prove pin access
+     - detailed route without clock tree
+     - -
+     - -
+     - -
+     - 0
+     - 0 (router)
+     - 3.002
+     - pin access on the rotated line macros
