@@ -12,8 +12,10 @@ export SIGNOFF_SDC_DIR
 # $(call run_synth,LOG)
 run_synth = $(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(1) 2>&1
 
-# $(call run_equiv,WORK_DIR): proves $(SYNTH_DIR)/synth.v equal to the RTL
-run_equiv = SYNTH=$(SYNTH) EQUIV=$(EQUIV) sh tools/equiv.sh $(1) $(SYNTH_DIR)/synth.v $(SYNTH_DIR)/stages $(RTL_FILES)
+# $(call run_equiv,WORK_DIR,NETLIST[,HELD_PORTS[,REMOVED_PORTS]]): proves the
+# netlist equal to the RTL, with ports held as NAME=VALUE and outputs left out
+run_equiv = SYNTH=$(SYNTH) EQUIV=$(EQUIV) HELD_PORTS='$(3)' REMOVED_PORTS='$(4)' \
+  sh tools/equiv.sh $(1) $(2) $(SYNTH_DIR)/stages $(RTL_FILES)
 
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
