@@ -28,19 +28,29 @@ FUNC_SDC  := constraints/parrotlet_hdr_func.sdc
 SHIFT_SDC := constraints/parrotlet_hdr_shift.sdc
 
 # STAGES
-SYNTH_DIR     := $(FLOW_DIR)/synth
-EQUIV_DIR     := $(FLOW_DIR)/equiv
-FLOORPLAN_DIR := $(FLOW_DIR)/floorplan
-SCAN_DIR      := $(FLOW_DIR)/scan
-GRID_DIR      := $(FLOW_DIR)/grid
-GLOBAL_DIR    := $(FLOW_DIR)/global_place
-PLACED_DIR    := $(FLOW_DIR)/placed
-TIMING_DIR    := $(FLOW_DIR)/timing
-PICTURE_DIR   := $(FLOW_DIR)/picture
-KEY_DIR       := $(FLOW_DIR)/keys
+SYNTH_DIR         := $(FLOW_DIR)/synth
+EQUIV_DIR         := $(FLOW_DIR)/equiv
+FLOORPLAN_DIR     := $(FLOW_DIR)/floorplan
+SCAN_DIR          := $(FLOW_DIR)/scan
+GRID_DIR          := $(FLOW_DIR)/grid
+GLOBAL_DIR        := $(FLOW_DIR)/global_place
+NETLIST_DIR       := $(FLOW_DIR)/placed_netlist
+EQUIV_PLACED_DIR  := $(FLOW_DIR)/equiv_placed
+PLACED_DIR        := $(FLOW_DIR)/placed
+TIMING_DIR        := $(FLOW_DIR)/timing
+PICTURE_DIR       := $(FLOW_DIR)/picture
+KEY_DIR           := $(FLOW_DIR)/keys
+SIGNOFF_EARLY_DIR := $(FLOW_DIR)/signoff-early
+SIGNOFF_BENCH_DIR := build/signoff-bench
 
 SYNTH_SDC      := $(FUNC_SDC)
 EQUIV_BUDGET_S ?= 1200
+
+# The placed netlist is compared in the functional mode. Its scan outputs are
+# left out, because the RTL ties them to zero and stitching connects them to
+# the last flop of each chain.
+SCAN_HELD_PORTS   := scan_en=0 test_mode=0
+SCAN_OUTPUT_PORTS := scan_out
 
 export DESIGN_TOP FLOW_DIR THREADS RTL_FILES TECH_LEF CELL_LEFS SLOW_LIBERTY PLATFORM_DIR
 export SYNTH_DIR SYNTH_SDC EQUIV_BUDGET_S
@@ -56,8 +66,9 @@ timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start
 # A failed step leaves no result behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth equiv floorplan scan grid global-place place timing picture \
-        check-floorplan check-floorplan-bad check-constraints signoff-early ci-flow clean-flow FORCE
+.PHONY: all synth equiv floorplan scan grid global-place placed-netlist equiv-placed place timing picture \
+        check-floorplan check-floorplan-bad check-constraints model-test signoff-bench signoff-early \
+        ci ci-flow clean-flow FORCE
 FORCE:
 
 all: timing picture
@@ -82,7 +93,7 @@ $(KEY_DIR)/equiv: $(SYNTH_DIR)/synth.v FORCE
 
 $(EQUIV_DIR)/passed: $(KEY_DIR)/equiv
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)
-	$(call timed,$(EQUIV_DIR),$(call run_equiv,$(EQUIV_DIR)/work))
+	$(call timed,$(EQUIV_DIR),$(call run_equiv,$(EQUIV_DIR)/work,$(SYNTH_DIR)/synth.v))
 	touch $@
 
 # FLOORPLAN
@@ -129,6 +140,30 @@ $(GLOBAL_DIR)/global_place.odb: $(KEY_DIR)/global_place
 	$(call timed,$(GLOBAL_DIR),$(call run_pnr,flow/global_place.tcl,$(GLOBAL_DIR)/global_place.log))
 	$(call check_pnr_log,$(GLOBAL_DIR)/global_place.log)
 
+# NETLIST AT GLOBAL PLACEMENT
+placed-netlist: $(NETLIST_DIR)/global_place.v
+
+$(KEY_DIR)/placed_netlist: $(GLOBAL_DIR)/global_place.odb FORCE
+	@$(KEY) $@ $(GLOBAL_DIR)/global_place.odb flow/write_netlist.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(NETLIST_DIR)/global_place.v: $(KEY_DIR)/placed_netlist
+	rm -rf $(NETLIST_DIR) && mkdir -p $(NETLIST_DIR)
+	$(call timed,$(NETLIST_DIR),$(call run_pnr,flow/write_netlist.tcl,$(NETLIST_DIR)/write_netlist.log))
+	$(call check_pnr_log,$(NETLIST_DIR)/write_netlist.log)
+
+# EQUIVALENCE AT GLOBAL PLACEMENT
+# Detailed placement only moves cells, so this is the last netlist of the CI flow.
+equiv-placed: $(EQUIV_PLACED_DIR)/passed
+
+$(KEY_DIR)/equiv_placed: $(NETLIST_DIR)/global_place.v FORCE
+	@$(KEY) $@ $(NETLIST_DIR)/global_place.v $(SYNTH_DIR)/synth.v $(RTL_FILES) tools/equiv.sh \
+	  -- $(SLOW_LIBERTY) $(THREADS) $(EQUIV_BUDGET_S) $(SCAN_HELD_PORTS) $(SCAN_OUTPUT_PORTS)
+
+$(EQUIV_PLACED_DIR)/passed: $(KEY_DIR)/equiv_placed
+	rm -rf $(EQUIV_PLACED_DIR) && mkdir -p $(EQUIV_PLACED_DIR)
+	$(call timed,$(EQUIV_PLACED_DIR),$(call run_equiv,$(EQUIV_PLACED_DIR)/work,$(NETLIST_DIR)/global_place.v,$(SCAN_HELD_PORTS),$(SCAN_OUTPUT_PORTS)))
+	touch $@
+
 # DETAILED PLACEMENT
 place: $(PLACED_DIR)/placed.odb
 
@@ -171,6 +206,18 @@ $(PICTURE_DIR)/placed.png: $(KEY_DIR)/picture
 	rm -rf $(PICTURE_DIR) && mkdir -p $(PICTURE_DIR)
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(PICTURE_DIR)/picture.log 2>&1
 
+# ROUTING TRIAL
+# Routes the placed design, without a clock tree, to show that the macro pins
+# can be reached. The routed database stays in its own folder.
+ROUTE_TRIAL_DIR := $(FLOW_DIR)/route_trial
+
+.PHONY: route-trial
+route-trial: $(PLACED_DIR)/placed.odb
+	rm -rf $(ROUTE_TRIAL_DIR) && mkdir -p $(ROUTE_TRIAL_DIR)
+	$(call timed,$(ROUTE_TRIAL_DIR),$(call run_pnr,flow/route_trial.tcl,$(ROUTE_TRIAL_DIR)/route_trial.log))
+	$(call check_pnr_log,$(ROUTE_TRIAL_DIR)/route_trial.log)
+	cat $(ROUTE_TRIAL_DIR)/summary.rpt
+
 # FLOORPLAN AND SCAN TARGETS
 check-floorplan: $(PLACED_DIR)/placed.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/placed.def --start $(GRID_DIR)/grid.def \
@@ -186,13 +233,28 @@ check-floorplan-bad:
 	grep -q "FAIL macro_orientation" $(FLOW_DIR)/floorplan_bad.log
 	grep -q "FAIL scan_flops" $(FLOW_DIR)/floorplan_bad.log
 
-# SIGN-OFF, EARLY
+# SIGN-OFF
+# Every run writes to a folder of its own, which the command empties first.
+signoff-bench:
+	mkdir -p $(SIGNOFF_BENCH_DIR)
+	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_BENCH_DIR)
+
 signoff-early: $(PLACED_DIR)/placed.odb
-	signoff run signoff/parrotlet_hdr.toml --early $(PLACED_DIR)/placed.def --out build/signoff-early
+	mkdir -p $(SIGNOFF_EARLY_DIR)
+	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --early $(PLACED_DIR)/placed.def --out $(SIGNOFF_EARLY_DIR)
 
 # CI
-ci-flow: equiv timing check-constraints check-floorplan check-floorplan-bad signoff-early
+model-test:
+	python3 -m pytest -q model/
+
+ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floorplan-bad signoff-early
+
+# Sub-makes keep this order under -j, and the first failure ends the run.
+ci:
+	$(MAKE) model-test
+	$(MAKE) signoff-bench
+	$(MAKE) ci-flow
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/synth $(FLOW_DIR)/equiv $(FLOW_DIR)/floorplan $(FLOW_DIR)/scan $(FLOW_DIR)/grid \
-	  $(FLOW_DIR)/global_place $(FLOW_DIR)/placed $(FLOW_DIR)/timing $(FLOW_DIR)/picture $(KEY_DIR)
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(GRID_DIR) $(GLOBAL_DIR) $(NETLIST_DIR) \
+	  $(EQUIV_PLACED_DIR) $(PLACED_DIR) $(TIMING_DIR) $(PICTURE_DIR) $(SIGNOFF_EARLY_DIR) $(KEY_DIR)
