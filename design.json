@@ -21,26 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333},
-    {"port": "clk_axil", "period_ns": 16.666, "target_ns": 16.666}
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "clk_axil",
+      "period_ns": 16.666,
+      "target_ns": 16.666
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axil_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axil_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "parrotlet_hdr_tb",
-    "files": ["tb/parrotlet_hdr_tb.sv"],
+    "files": [
+      "tb/parrotlet_hdr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=paced",
+      "+test=back_to_back",
+      "+test=stalls +seed=1",
+      "+test=reset_core",
+      "+test=reset_axil",
+      "+test=registers",
+      "+test=markers",
+      "+test=sizes",
+      "+test=extremes",
+      "+test=stalls +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/parrotlet_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/parrotlet_hdr_func.sdc"]},
-  "goal": {"figure": "bench_mpixel_per_s", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/parrotlet_hdr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mpixel_per_s",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
