@@ -24,3 +24,6 @@ run_pnr = $(PNR) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1
 # shows as one of these timer warnings, and fails the stage.
 PNR_UNMATCHED := STA-0138|STA-0349|STA-0350|STA-0351|STA-0361|STA-0363|STA-0366|STA-0471|STA-0472|STA-0473
 check_pnr_log = if grep -E '$(PNR_UNMATCHED)' $(1); then echo "$(1): constraints name objects that do not exist"; exit 1; fi
+
+# The layout tool's tree builder trades skew for timing unless it is bounded.
+CTS_TOOL_OPTIONS := -max_skew 0.1
