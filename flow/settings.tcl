@@ -71,3 +71,38 @@ set timing_driven   1
 # Metal1 carries the rails and the cell pins, so signal routing starts on Metal2.
 set signal_layers {Metal2 Metal5}
 set grid_layers   {Metal1 Metal5 TopMetal1}
+
+# CLOCK TREE TO GDS
+# Corner views lie beside the slow ones and differ only in the corner part of
+# the name, standard cells first, then macros.
+set slow_suffix slow_1p08V_125C
+set corner_suffixes {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  typ  {typ_1p20V_25C   typ_1p20V_25C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set rcx_rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+set shift_sdc constraints/parrotlet_hdr_shift.sdc
+
+# clock tree
+set cts_cluster_size   8             ;# the kit's Liberty fanout limit binds clock nets too
+set clock_buffer       sg13g2_buf_8
+set clock_skew_limit   0.30          ;# register arrivals within one clock, ns
+set clock_names        {clk_core clk_axil}
+set macro_clock_pin    A_CLK
+set macro_clock_lead   1.0           ;# SRAM clock ahead of its own leaf, ns at the slow corner
+set tree_balance_limit 0.08          ;# between the mean register arrivals of the two clocks, ns
+
+# timing repair
+set setup_margin 0.05
+set hold_margin  0.10                ;# the SRAMs' hold times need it
+
+# global routing and antennas
+# Crowding Metal2 slows detailed routing most, so it keeps the most spare capacity.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode     sg13g2_antennanp
+set antenna_margin    10             ;# percent below the allowed ratios
+
+# fill
+# Decap cells break the kit's Metal1 spacing rule, so only plain fillers go in.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
