@@ -56,6 +56,9 @@ export DESIGN_TOP FLOW_DIR THREADS RTL_FILES TECH_LEF CELL_LEFS SLOW_LIBERTY PLA
 export SYNTH_DIR SYNTH_SDC EQUIV_BUDGET_S
 
 include tools/tools.mk
+include flow/scan.mk
+include flow/backend.mk
+include scripts/xcheck.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
@@ -66,12 +69,14 @@ timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start
 # A failed step leaves no result behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth equiv floorplan scan grid global-place placed-netlist equiv-placed place timing picture \
+.PHONY: all model signoff synth equiv floorplan scan grid global-place placed-netlist equiv-placed place timing picture \
         check-floorplan check-floorplan-bad check-constraints model-test signoff-bench signoff-early \
         ci ci-flow clean-flow FORCE
 FORCE:
 
 all: timing picture
+
+.DEFAULT_GOAL := all
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/synth.v
@@ -237,7 +242,7 @@ check-floorplan-bad:
 # Every run writes to a folder of its own, which the command empties first.
 signoff-bench:
 	mkdir -p $(SIGNOFF_BENCH_DIR)
-	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_BENCH_DIR)
+	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_DIR)
 
 signoff-early: $(PLACED_DIR)/placed.odb
 	mkdir -p $(SIGNOFF_EARLY_DIR)
@@ -247,6 +252,10 @@ signoff-early: $(PLACED_DIR)/placed.odb
 model-test:
 	python3 -m pytest -q model/
 
+# The bench cases are generated files and are committed with their generator.
+model:
+	python3 model/gen_cases.py
+
 ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floorplan-bad signoff-early
 
 # Sub-makes keep this order under -j, and the first failure ends the run.
@@ -254,6 +263,23 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) signoff-bench
 	$(MAKE) ci-flow
+
+# SIGN-OFF
+# The whole sign-off of the routed design, then the project's own checks:
+# the targets that the command does not measure, the scan shift through every
+# chain and the four-state reset check, each with its bad input. Every step
+# runs, and the target fails if any of them does.
+SIGNOFF_DIR ?= build/signoff
+
+signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
+	status=0; \
+	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --out $(SIGNOFF_DIR) || status=1; \
+	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def \
+	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) || status=1; \
+	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \
+	$(MAKE) xcheck xcheck-bad || status=1; \
+	$(MAKE) clock-report || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(GRID_DIR) $(GLOBAL_DIR) $(NETLIST_DIR) \

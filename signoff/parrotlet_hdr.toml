@@ -4,7 +4,8 @@ related_clocks = [["clk_core", "clk_axil"]]
 
 [files]
 synth = "build/flow/synth/synth.v"
-def = "build/flow/placed/placed.def"
+def = "build/flow/final/final.def"
+gds = "build/flow/gds/parrotlet_hdr.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -66,4 +67,9 @@ reason = "no readable register has more than 16 bits, and bits not listed read a
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, and the eight chains are stitched from scan_in to scan_out after detailed placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the other, open while the launching clock is low"
