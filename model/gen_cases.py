@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import math
 import pathlib
 import random
@@ -121,9 +122,28 @@ def natural_table(knots):
     return [table_word(*natural_entry(channel, knot)) for channel in range(4) for knot in range(knots)]
 
 
+SPREAD_LOW = 600.0
+SPREAD_HIGH = 240000.0
+
+
+def spread_entry(channel, knot, knots, spread):
+    # R over the knot's segment covers its share of a logarithmic scale from
+    # SPREAD_LOW to SPREAD_HIGH, and the channels are staggered by a quarter step.
+    first, last = segment(knot, knots)
+    step = math.log(SPREAD_HIGH / SPREAD_LOW) / spread
+    position = knot - 1 + channel / 4.0
+    low = SPREAD_LOW * math.exp(step * position)
+    high = low * math.exp(step)
+    slope = min(1023, nearest(32.0 * (high - low) / (last - first)))
+    base = model.clamp(nearest((32.0 * low - slope * first) / 4096.0), 0, 1023)
+    return base, slope
+
+
 def extremes_table(knots):
     table = []
     for channel in range(4):
+        special_last = channel in (0, 3)
+        spread = knots - 2 if special_last else knots - 1
         for knot in range(knots):
             if knot == 0:
                 # R equals the corrected sample on the first knot
@@ -134,7 +154,7 @@ def extremes_table(knots):
             elif knot == knots - 1 and channel == 3:
                 base, slope = 1023, 1023
             else:
-                base, slope = natural_entry(channel, knot)
+                base, slope = spread_entry(channel, knot, knots, spread)
             table.append(table_word(base, slope))
     return table
 
@@ -425,6 +445,8 @@ class FrameBuilder:
             radiance = normalized - residual
         if not 0 <= radiance <= model.RADIANCE_MAX:
             raise ValueError(f"radiance {radiance} at ({row}, {column})")
+        if not 0 <= variance <= model.VARIANCE_MAX:
+            raise ValueError(f"variance {variance} at ({row}, {column})")
         self.samples[row][column] = sample
         self.radiances[row][column] = radiance
         self.variances[row][column] = variance
@@ -567,11 +589,99 @@ def extremes_short(table, knots, draw):
     return frame.frame()
 
 
+# GAIN SWEEP
+
+SWEEP_KINDS = ("independent", "gain", "tie", "multiple", "gain", "tie", "equal", "independent")
+GHOST_OFF = 31
+
+
+def log_uniform(draw, low, high):
+    return min(high, int(math.exp(draw.uniform(math.log(low), math.log(high + 1)))))
+
+
+class NoiseLookup:
+    # every R that a channel reaches, with one corrected sample that gives it
+    def __init__(self, table, knots):
+        self.samples = []
+        self.values = []
+        for channel in range(4):
+            found = {}
+            for corrected in range(model.SAMPLE_MAX + 1):
+                entry = model.table_entry(table, knots, channel, model.knot_index(corrected, knots))
+                found.setdefault(model.noise_variance(corrected, entry), corrected)
+            self.samples.append(found)
+            self.values.append(sorted(found))
+
+    def nearest(self, channel, target):
+        values = self.values[channel]
+        index = bisect.bisect_left(values, target)
+        candidates = values[max(0, index - 1):index + 1]
+        return min(candidates, key=lambda value: abs(value - target))
+
+    def reaches(self, channel, noise):
+        return noise in self.samples[channel]
+
+    def sample(self, channel, noise):
+        return self.samples[channel][noise]
+
+
+def tie_prior(lookup, channel, draw):
+    # 4096*P/S sits exactly halfway between two codes when S = 8192*count and
+    # R = odd*count, which gives P = (8192 - odd)*count and K = 4096 - odd/2.
+    for _ in range(200):
+        odd = 2 * draw.integer(1, 4095) + 1
+        counts = [count for count in range(1, model.VARIANCE_MAX // (8192 - odd) + 1)
+                  if lookup.reaches(channel, odd * count)]
+        if counts:
+            count = draw.pick(counts)
+            return odd * count, (8192 - odd) * count
+    raise ValueError(f"no tie of K reachable on channel {channel}")
+
+
+def sweep_prior(kind, lookup, channel, draw):
+    if kind == "tie":
+        return tie_prior(lookup, channel, draw)
+    noise = lookup.nearest(channel, log_uniform(draw, 1, model.VARIANCE_MAX))
+    if kind == "independent":
+        return noise, log_uniform(draw, 1, model.VARIANCE_MAX)
+    if kind == "gain":
+        gain = draw.integer(0, model.KALMAN_GAIN_MAX)
+        return noise, min(model.VARIANCE_MAX, nearest(gain * noise / (4096.0 - gain)))
+    if kind == "equal":
+        return noise, max(0, noise + draw.pick((-1, 0, 0, 1)))
+    if kind == "multiple":
+        noise = max(noise, 1)
+        multiple = log_uniform(draw, 1, (model.VARIANCE_MAX - 2) // noise)
+        return noise, max(0, multiple * noise + draw.pick((-2, -1, 1, 2)))
+    raise ValueError(f"unknown sweep kind {kind}")
+
+
+def extremes_sweep(table, knots, draw):
+    registers = FrameRegisters(64, 8, gain=GAIN_LONG, ghost_threshold=GHOST_OFF)
+    frame = FrameBuilder(registers, table, knots)
+    lookup = NoiseLookup(table, knots)
+    placed = [0, 0]
+
+    # Ghost detection is off, so every pixel blends with its K. Large
+    # residuals let a change of one code in K reach the radiance.
+    for row in range(registers.height):
+        for column in range(registers.width):
+            lane = column % 2
+            channel = model.bayer_channel(row, column)
+            kind = SWEEP_KINDS[placed[lane] % len(SWEEP_KINDS)]
+            placed[lane] += 1
+            noise, variance = sweep_prior(kind, lookup, channel, draw)
+            radiance = draw.integer(0, model.RADIANCE_MAX)
+            frame.corrected(row, column, lookup.sample(channel, noise), variance, radiance=radiance)
+    return frame.frame()
+
+
 def case_extremes(knots):
     draw = Draw(SEEDS["extremes"])
     table = extremes_table(knots)
-    frames = [extremes_long(table, knots, draw), extremes_short(table, knots, draw)]
-    return Case("extremes", table, frames, checks=[check_extremes])
+    frames = [extremes_long(table, knots, draw), extremes_short(table, knots, draw),
+              extremes_sweep(table, knots, draw)]
+    return Case("extremes", table, frames, checks=[check_extremes, check_sweep])
 
 
 CASES = (case_workload, case_paced, case_back_to_back, case_stalls, case_reset,
@@ -650,8 +760,36 @@ def check_extremes(case, result, alternate):
     for frame in result.frames:
         sums = {back.level_sum for back in frame.backs.values()}
         ghost_threshold = frame.registers.ghost_threshold
-        if not {ghost_threshold, ghost_threshold + 1} <= sums:
+        if ghost_threshold < GHOST_OFF and not {ghost_threshold, ghost_threshold + 1} <= sums:
             missing.append(f"ghost sums {ghost_threshold} and {ghost_threshold + 1} in frame {frame.index}")
+    return missing
+
+
+def check_sweep(case, result, alternate):
+    # Each lane has its own divider, so both must see K in every sixteenth of
+    # its range, S of every length from 2 bits, P = R and ties that round each way.
+    missing = []
+    for lane in (0, 1):
+        bins = set()
+        lengths = set()
+        seen = set()
+        for frame in result.frames:
+            for (row, column), front in frame.fronts.items():
+                back = frame.backs.get((row, column))
+                if column % 2 != lane or back is None or back.ghost:
+                    continue
+                bins.add(back.kalman_gain // 256)
+                lengths.add(front.innovation_variance.bit_length())
+                if front.variance == front.noise > 0:
+                    seen.add("P = R")
+                if is_tie(front) and back.kalman_gain < model.KALMAN_GAIN_MAX:
+                    seen.add("tie rounded up" if back.kalman_gain > tie_floor(front) else "tie rounded down")
+        if len(bins) < 16:
+            missing.append(f"lane {lane}: K in {len(bins)} of 16 bins")
+        if not set(range(2, 20)) <= lengths:
+            missing.append(f"lane {lane}: S lengths {sorted(set(range(2, 20)) - lengths)} unused")
+        missing += [f"lane {lane}: {name}" for name in ("P = R", "tie rounded up", "tie rounded down")
+                    if name not in seen]
     return missing
 
 
@@ -707,6 +845,9 @@ def output_word(beat):
 
 
 def write_hex(path, values, digits):
+    for value in values:
+        if not 0 <= value < 16 ** digits:
+            raise ValueError(f"{path.name}: value {value} does not fit {digits} hex digits")
     lines = [HEADER] + [f"{value:0{digits}x}" for value in values]
     path.write_text("\n".join(lines) + "\n")
 

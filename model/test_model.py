@@ -407,6 +407,46 @@ def test_back_half_trigger():
     assert model.back_half_started(191, 192, 192, 32)
 
 
+# GAIN SWEEP
+
+@pytest.mark.parametrize("knots", [8, 12, 16])
+def test_extremes_table_spreads_noise_over_its_range(knots):
+    table = gen_cases.extremes_table(knots)
+    model.check_table(table, knots)
+    lookup = gen_cases.NoiseLookup(table, knots)
+    for channel in range(4):
+        values = lookup.values[channel]
+        assert values[0] == 0 and values[-1] > 100000
+        assert {len(str(value)) for value in values} == {1, 2, 3, 4, 5, 6}
+
+
+@pytest.mark.parametrize("channel", [0, 1, 2, 3])
+def test_tie_priors_are_exact_ties(channel):
+    table = gen_cases.extremes_table(KNOTS)
+    lookup = gen_cases.NoiseLookup(table, KNOTS)
+    draw = gen_cases.Draw(channel)
+    floors = set()
+    for _ in range(20):
+        noise, variance = gen_cases.tie_prior(lookup, channel, draw)
+        sample = lookup.sample(channel, noise)
+        front = model.front_half(sample, 0, variance, channel, FrameRegisters(64, 4), table, KNOTS)
+        assert front.noise == noise
+        assert gen_cases.is_tie(front)
+        floors.add(gen_cases.tie_floor(front) % 2)
+    assert floors == {0, 1}
+
+
+def test_sweep_priors_near_multiples():
+    lookup = gen_cases.NoiseLookup(gen_cases.extremes_table(KNOTS), KNOTS)
+    draw = gen_cases.Draw(7)
+    for _ in range(50):
+        noise, variance = gen_cases.sweep_prior("equal", lookup, 1, draw)
+        assert abs(variance - noise) <= 1
+        noise, variance = gen_cases.sweep_prior("multiple", lookup, 3, draw)
+        assert any((variance - offset) % noise == 0 for offset in (-2, -1, 1, 2))
+        assert 0 <= variance <= model.VARIANCE_MAX
+
+
 # CASE FILES
 
 def check_case_folder(folder):
