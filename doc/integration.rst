@@ -83,9 +83,27 @@ and east edges have no pins.
 South-edge port order
 ~~~~~~~~~~~~~~~~~~~~~
 
-The order follows the ISP stream hub and is recorded here and in the pin
-placement script at RTL freeze. Until then the flow places the streams in the
-order of the port list, west to east.
+The order follows the ISP stream hub and was recorded at RTL freeze. From
+west to east, each bus from bit 0 up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - ports
+   * - 1 to 28
+     - ``pix_in_tdata[0:23]``, ``pix_in_tuser``, ``pix_in_tlast``,
+       ``pix_in_tvalid``, ``pix_in_tready``
+   * - 29 to 104
+     - ``state_in_tdata[0:71]``, ``state_in_tuser``, ``state_in_tlast``,
+       ``state_in_tvalid``, ``state_in_tready``
+   * - 105 to 180
+     - ``state_out_tdata[0:71]``, ``state_out_tuser``, ``state_out_tlast``,
+       ``state_out_tvalid``, ``state_out_tready``
+
+The pins are Metal2, spread evenly between 40 um from each corner. The pin
+placement script holds the same list, and the floorplan check holds the
+layout to it.
 
 Hand-off views
 --------------

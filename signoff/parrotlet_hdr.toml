@@ -73,3 +73,9 @@ reason = "scan flops are swapped in after the floorplan, and the eight chains ar
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the other, open while the launching clock is low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "hdr_gain_update"
+text = ["if (radiance_sum[19]) begin", "end else if (radiance_sum[18]) begin", "assign updated_variance = variance_difference[18]"]
+reason = "the update's clamps cannot act: with K at most 4095/4096 the new radiance lies between the prior and the sample, and the new variance between zero and the prior"
