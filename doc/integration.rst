@@ -66,9 +66,12 @@ Supply
 
 The block's supply pins are its TopMetal1 straps (VDD and VSS). TopMetal2 is
 the SoC's, and the SoC's TopMetal2 grid must cross the block's straps and
-drop vias onto them. Static drop inside the block is held to 3% of the supply
-with the supply applied at those crossings. The SoC's own grid drop adds to
-this, so the SoC's budget for its grid must leave the block its 3%.
+drop vias onto them. Static drop inside the block is held to 3% of the supply.
+The sign-off analysis applies the supply along the whole length of each
+TopMetal1 strap (the block's pins), so it does not see how far apart the
+SoC's crossings are. Crossings closer than the block's height on every strap
+keep the block near the measured figure. The SoC's own grid drop adds to the
+block's, so the SoC's budget for its grid must leave the block its 3%.
 
 Signals use Metal1 to Metal5 only, so the SoC may route over the block on
 TopMetal2 alone.

@@ -394,3 +394,12 @@ The noise table's knot count is the main size parameter. It has no effect on
 throughput. ``KNOTS`` is a parameter of the top, set after the first synthesis
 to bring the cell count nearest 32,000; the count and the choice are recorded
 in the run records.
+
+Status
+------
+
+The RTL is frozen after the first full pass to GDS, in which the whole
+sign-off ran in both modes. The south-edge port order was recorded then (see
+*Parrotlet-HDR integration notes*, South-edge port order). A later RTL change
+needs a reason from a report, a review or a failing test, and goes through
+the same review as the plan.

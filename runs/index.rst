@@ -18,6 +18,16 @@ did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 003
+     - Add make signoff, point the sign-off at the routed design
+     - GDS and the whole sign-off in both modes
+     - 1.428
+     - 0.000
+     - 0.026
+     - 0
+     - 0
+     - 3.001
+     - first full pass to GDS and the whole sign-off
    * - 002
      - Set the noise table to 8 knots
      - detailed placement, ideal clocks

@@ -12,29 +12,52 @@ ports and AXI4-Lite registers.
 
 ![Placed layout](doc/images/placed.png)
 
-*Placed design (macros as rotated strips along the north edge, streams on the
-south edge), drawn by `make picture` from run 002.*
+*Placed design (line-window macros as rotated strips along the north edge,
+level memory at the north-east corner, streams on the south edge), drawn by
+`make picture` from run 002.*
 
 ## Targets and results
 
-The design is **not signed off**. Figures name the run that made them
-(`runs/index.rst`).
+Figures come from the whole sign-off of run 003 (*Run 003: first full pass to
+GDS and the whole sign-off*, in `runs/`) unless another run is named. The
+sign-off verdict of each whole run is in the table of runs in `runs/`, and
+what is still open is listed under Status.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, slow corner with OCV | 120 MHz (8.333 ns) | placed WNS +0.776 ns, ideal clocks | 002 |
-| register bus clock | 60 MHz, core clock divided by two | timed with the core clock; no violation at placement | 002 |
-| throughput | at least 240 Mpixel/s | 240.01 Mpixel/s (workload run) | bench |
-| update latency | at most 16 cycles | 15 (workload), 16 (sensor-rate pacing) | bench |
-| cells | about 32,000 (8 to 16 knots) | 31,590 logic cells at 8 knots | 002 |
-| outline | 1.6:1 at 52% starting utilization | 2,220.00 x 1,387.26 um die, 1.600:1, 52.0% | 002 |
-| pins | streams south; bus, clocks, resets, scan west | floorplan check passes | 002 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | floorplan check passes | 002 |
-| macro pin access | legal on the rotated strips | 2,276 of 2,276 pins reached, 0 router violations | 001 |
-| scan | full scan, eight chains | open | |
-| hold, fast corner | no violation | open | |
-| static IR drop | within 3% per rail | open | |
-| DRC, LVS | clean | open | |
+| target | specification | measured |
+|---|---|---|
+| core clock, slow corner, 5% OCV, 3% uncertainty | 120 MHz (8.333 ns) | setup slack +1.428 ns, both modes, all corners |
+| register bus clock | 60 MHz, core clock divided by two | timed with the core clock, no violation |
+| hold, fast corner, 50 ps uncertainty | no violation | hold slack +0.026 ns |
+| throughput | at least 240 Mpixel/s | 240.01 Mpixel/s (bench, workload run) |
+| update latency | at most 16 cycles | 15 (workload), 16 (sensor-rate pacing) |
+| register file read | one cycle, registered address to registered entry, every flop gated | as built |
+| cells | about 32,000 (8 to 16 knots) | 31,709 logic cells at 8 knots |
+| outline | 1.6:1 at 52% starting utilization | die 2,219.52 x 1,387.26 um (1.600:1), 52.0% at placement, 53.8% routed |
+| pins | streams south in the hub's order; bus, clocks, resets, scan west | floorplan check passes |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, checks pass |
+| scan | full scan, eight chains, shift at 25 MHz | 8 chains of 614 or 615 flops, shift simulation passes |
+| static IR drop | within 3% per rail | 0.16% (1.9 mV), fed along the TopMetal1 straps |
+| DRC, LVS, antennas | clean | clean (kit SRAMs as black boxes) |
+
+## Status
+
+The RTL is frozen (*Parrotlet-HDR design plan*, Status). The first whole sign-off passed
+every check but the record of figures, which is written by a run with
+`--record` into `runs/signoff.csv`. Open points and weaknesses:
+
+- Fast-corner hold has 26 ps of slack at sign-off, against 88 ps in the
+  flow's own extraction.
+- The static drop is measured with the supply along the whole TopMetal1
+  straps, not at the SoC's TopMetal2 crossings.
+- The equivalence proof rests on random simulation for 569 of 16,729 compare
+  points (the divider's registers).
+- One mutant survives the default draw (the state-out slice's ready output,
+  which the top leaves unconnected, so no test can see it). Other seeds of the
+  draw leave four survivors that have no test yet: a write-response handshake
+  term of the register bank, the level-memory access of flushed rows, one bit
+  of lane 1's noise sum, and an inverted clock at one noise-table entry.
+- The reset synchronizers' test-mode bypass is not reached by the functional
+  bench; the scan shift simulation uses it.
 
 ## Layout of the repository
 
