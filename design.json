@@ -65,7 +65,8 @@
       "+test=markers",
       "+test=sizes",
       "+test=extremes",
-      "+test=stalls +seed=2"
+      "+test=stalls +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

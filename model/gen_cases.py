@@ -347,25 +347,29 @@ def case_registers(knots):
     return Case("registers", table, frames)
 
 
-def case_table_switch(knots):
-    draw = Draw(SEEDS["table_switch"])
-    registers = FrameRegisters(64, 8, gain=GAIN_LONG, ghost_threshold=31,
-                               black_level=(40, 50, 60, 70))
-    knot = knots // 2
-    switched = knot  # channel 0
-    table = natural_table(knots)
-    alternate_table = list(table)
-    alternate_table[switched] = table_word(40, 300)
-    first, last = segment(knot, knots)
+def switch_entry(knot):
+    return table_word(40 + knot, 300 - 10 * knot)
 
-    samples = grid(8, 64)
-    radiances = grid(8, 64)
-    variances = grid(8, 64)
-    for row in range(8):
-        for column in range(64):
+
+def case_table_switch(knots):
+    # Rows 2j and 2j+1 take every sample from knot j, so each row of a lane
+    # reads one table entry and the 2*KNOTS rows before the last two read all of them.
+    draw = Draw(SEEDS["table_switch"])
+    width, height = 64, 2 * knots + 2
+    registers = FrameRegisters(width, height, gain=GAIN_LONG, ghost_threshold=GHOST_OFF,
+                               black_level=(40, 50, 60, 70))
+    table = natural_table(knots)
+    alternate_table = [switch_entry(knot) for channel in range(4) for knot in range(knots)]
+
+    samples = grid(height, width)
+    radiances = grid(height, width)
+    variances = grid(height, width)
+    for row in range(height):
+        for column in range(width):
             channel = model.bayer_channel(row, column)
-            corrected = draw.integer(first, last)
-            sample = corrected + registers.black_level[channel]
+            black = registers.black_level[channel]
+            first, last = segment(row // 2 % knots, knots)
+            sample = black + draw.integer(first, min(last, model.SAMPLE_MAX - black))
             normalized, noise = pixel_noise(sample, channel, registers, table, knots)
             variance = draw.integer(2000, 12000)
             residual = nearest(4.0 * math.sqrt(variance + noise) * draw.uniform(0.5, 2.0)) * draw.pick((1, -1))
@@ -410,8 +414,8 @@ def case_sizes(knots):
     draw = Draw(SEEDS["sizes"])
     table = natural_table(knots)
     frames = []
-    for index, (width, height) in enumerate(((64, 4), (2048, 4), (64, 5))):
-        registers = FrameRegisters(width, height, gain=(GAIN_LONG, GAIN_SHORT, GAIN_LONG)[index],
+    for index, (width, height) in enumerate(((64, 4), (2048, 4), (64, 5), (128, 7))):
+        registers = FrameRegisters(width, height, gain=(GAIN_LONG, GAIN_SHORT, GAIN_LONG, GAIN_SHORT)[index],
                                    black_level=(64, 64, 64, 64))
         frames.append(natural_frame(draw, registers, table, knots, moving_patches(width, height, index),
                                     phase=0.1 * index))
@@ -676,12 +680,86 @@ def extremes_sweep(table, knots, draw):
     return frame.frame()
 
 
+# LEVEL BOUNDARIES
+
+BOUNDARY_THRESHOLDS = (0x030, 0x0A0, 0x240)
+BOUNDARY_GHOST = 12
+BOUNDARY_COLUMNS = (4, 10, 16, 22, 28, 34)
+
+
+def noise_remainder(corrected, entry):
+    return (4096 * (entry & 0x3FF) + ((entry >> 10) & 0x3FF) * corrected + 16) % 32
+
+
+def boundary_prior(frame, row, column, threshold, above, draw):
+    # An "above" pixel has d*d = T*S + 1 and the rounding of R one code short
+    # of its next step, so S one higher drops its level. An "at" pixel has
+    # d*d = T*S and R exactly on a step, so S one lower raises its level.
+    channel = model.bayer_channel(row, column)
+    black = frame.black(row, column)
+    offset, remainder = (1, 31) if above else (0, 0)
+    start = draw.integer(0, model.SAMPLE_MAX)
+    for step in range(model.SAMPLE_MAX + 1):
+        corrected = (start + 7 * step) % (model.SAMPLE_MAX + 1)
+        if black + corrected > model.SAMPLE_MAX:
+            continue
+        entry = model.table_entry(frame.table, frame.knots, channel, model.knot_index(corrected, frame.knots))
+        noise = model.noise_variance(corrected, entry)
+        if noise < 256 or noise_remainder(corrected, entry) != remainder:
+            continue
+        normalized = model.normalized_sample(corrected, frame.registers.gain)
+        smallest = math.isqrt(threshold * (noise + noise // 2))
+        for residual in range(smallest, math.isqrt(threshold * 3 * noise) + 1):
+            if (residual * residual - offset) % threshold:
+                continue
+            variance = (residual * residual - offset) // threshold - noise
+            for signed in (residual, -residual):
+                if 0 <= normalized - signed <= model.RADIANCE_MAX and variance <= model.VARIANCE_MAX:
+                    return corrected, variance, signed
+    raise ValueError(f"no boundary prior for T {threshold} at ({row}, {column})")
+
+
+def neighbour_levels(total):
+    levels = []
+    for _ in range(8):
+        levels.append(min(3, total))
+        total -= levels[-1]
+    if total:
+        raise ValueError("eight neighbours cannot hold the level sum")
+    return levels
+
+
+def extremes_boundaries(table, knots, draw):
+    registers = FrameRegisters(64, 8, gain=GAIN_LONG, ghost_threshold=BOUNDARY_GHOST,
+                               black_level=(16, 24, 8, 32), threshold=BOUNDARY_THRESHOLDS)
+    frame = FrameBuilder(registers, table, knots)
+
+    # One pixel above and one at each threshold in both lanes and all four
+    # channels. Its neighbours bring the ghost sum to the ghost threshold, so
+    # any change of its level flips the ghost flag.
+    for group, (above_row, at_row) in enumerate(((2, 5), (5, 2))):
+        for index, threshold in enumerate(registers.threshold):
+            for lane in (0, 1):
+                column = BOUNDARY_COLUMNS[3 * group + index] + lane
+                for row, above in ((above_row, True), (at_row, False)):
+                    corrected, variance, residual = boundary_prior(frame, row, column, threshold, above, draw)
+                    frame.corrected(row, column, corrected, variance, residual)
+                    level = index + 1 if above else index
+                    total = BOUNDARY_GHOST + (1 if above else 0) - level
+                    neighbours = [(row + dr, column + dc) for dr in (-2, 0, 2) for dc in (-2, 0, 2) if dr or dc]
+                    for (near_row, near_column), near_level in zip(neighbours, neighbour_levels(total)):
+                        frame.level(near_row, near_column, near_level, draw)
+
+    frame.fill(draw)
+    return frame.frame()
+
+
 def case_extremes(knots):
     draw = Draw(SEEDS["extremes"])
     table = extremes_table(knots)
     frames = [extremes_long(table, knots, draw), extremes_short(table, knots, draw),
-              extremes_sweep(table, knots, draw)]
-    return Case("extremes", table, frames, checks=[check_extremes, check_sweep])
+              extremes_sweep(table, knots, draw), extremes_boundaries(table, knots, draw)]
+    return Case("extremes", table, frames, checks=[check_extremes, check_sweep, check_boundaries])
 
 
 CASES = (case_workload, case_paced, case_back_to_back, case_stalls, case_reset,
@@ -708,17 +786,23 @@ def check_natural(case, result, alternate):
 
 
 def check_table_switch(case, result, alternate):
+    # Every pixel must change with its own entry alone, and every entry must
+    # be first used in a row below which two more rows arrive.
     missing = []
     frame = result.frames[0]
-    switched = next(index for index, (old, new) in enumerate(zip(case.table, case.alternate_table)) if old != new)
-    for key, front in frame.fronts.items():
-        entry = front.channel * len(case.table) // 4 + front.knot
-        uses_entry = entry == switched
-        changed = frame.backs[key] != alternate.frames[0].backs[key]
-        if frame.backs[key].ghost:
-            missing.append(f"ghost at {key}")
-        if uses_entry != changed:
-            missing.append(f"pixel {key} uses entry {entry} and changed {changed}")
+    knots = len(case.table) // 4
+    first_row = {}
+    for (row, column), front in sorted(frame.fronts.items()):
+        first_row.setdefault(front.channel * knots + front.knot, row)
+        if frame.backs[(row, column)].ghost:
+            missing.append(f"ghost at {(row, column)}")
+        if frame.backs[(row, column)] == alternate.frames[0].backs[(row, column)]:
+            missing.append(f"pixel {(row, column)} does not change with the alternate table")
+    if any(old == new for old, new in zip(case.table, case.alternate_table)):
+        missing.append("alternate table repeats an entry")
+    late = [entry for entry in range(4 * knots) if first_row.get(entry, frame.registers.height) > frame.registers.height - 3]
+    if late:
+        missing.append(f"entries {late} are not read before the last two rows")
     return missing
 
 
@@ -791,6 +875,35 @@ def check_sweep(case, result, alternate):
         missing += [f"lane {lane}: {name}" for name in ("P = R", "tie rounded up", "tie rounded down")
                     if name not in seen]
     return missing
+
+
+def check_boundaries(case, result, alternate):
+    # Each lane needs, for every threshold of some frame, a pixel just above
+    # it and one at it, whose level change alone flips its ghost flag.
+    knots = len(case.table) // 4
+    seen = set()
+    for frame in result.frames:
+        registers = frame.registers
+        for (row, column), front in frame.fronts.items():
+            back = frame.backs.get((row, column))
+            if back is None:
+                continue
+            entry = model.table_entry(case.table, knots, front.channel, front.knot)
+            remainder = noise_remainder(front.corrected, entry)
+            for index, threshold in enumerate(registers.threshold):
+                excess = front.residual * front.residual - threshold * front.innovation_variance
+                if excess == 1 and remainder == 31:
+                    kind, shifted = "above", back.level_sum - 1
+                elif excess == 0 and remainder == 0:
+                    kind, shifted = "at", back.level_sum + 1
+                else:
+                    continue
+                flipped = model.back_half(front, shifted, registers.ghost_threshold)
+                if model.is_ghost(shifted, registers.ghost_threshold) != back.ghost and flipped != back:
+                    seen.add((column % 2, index, kind))
+    return [f"lane {lane}: no pixel {kind} threshold {index} that flips a ghost flag"
+            for lane in (0, 1) for index in range(3) for kind in ("above", "at")
+            if (lane, index, kind) not in seen]
 
 
 def is_tie(front):

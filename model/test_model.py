@@ -447,6 +447,54 @@ def test_sweep_priors_near_multiples():
         assert 0 <= variance <= model.VARIANCE_MAX
 
 
+# LEVEL BOUNDARIES
+
+@pytest.mark.parametrize("above", [True, False])
+def test_boundary_priors_sit_on_the_threshold(above):
+    table = gen_cases.extremes_table(KNOTS)
+    registers = FrameRegisters(64, 8, threshold=gen_cases.BOUNDARY_THRESHOLDS)
+    frame = gen_cases.FrameBuilder(registers, table, KNOTS)
+    draw = gen_cases.Draw(3)
+    for row, column in ((2, 4), (2, 5), (5, 4), (5, 5)):
+        for threshold in registers.threshold:
+            corrected, variance, residual = gen_cases.boundary_prior(frame, row, column, threshold, above, draw)
+            channel = model.bayer_channel(row, column)
+            entry = model.table_entry(table, KNOTS, channel, model.knot_index(corrected, KNOTS))
+            noise = model.noise_variance(corrected, entry)
+            excess = residual * residual - threshold * (variance + noise)
+            assert excess == (1 if above else 0)
+            assert gen_cases.noise_remainder(corrected, entry) == (31 if above else 0)
+            # one code more or less in S moves the level
+            shifted = variance + noise + (1 if above else -1)
+            assert (residual * residual > threshold * shifted) != (excess > 0)
+
+
+def test_neighbour_levels():
+    assert gen_cases.neighbour_levels(13) == [3, 3, 3, 3, 1, 0, 0, 0]
+    assert sum(gen_cases.neighbour_levels(24)) == 24
+    with pytest.raises(ValueError):
+        gen_cases.neighbour_levels(25)
+
+
+# TABLE SWITCH
+
+@pytest.mark.parametrize("knots", [8, 16])
+def test_table_switch_reads_one_entry_a_row(knots):
+    case = gen_cases.case_table_switch(knots)
+    result = gen_cases.run_case(case, knots)
+    frame = result.frames[0]
+    assert frame.registers.height == 2 * knots + 2
+    entries = {}
+    for (row, column), front in frame.fronts.items():
+        entries.setdefault((row, column % 2), set()).add(front.channel * knots + front.knot)
+    assert all(len(used) == 1 for used in entries.values())
+    first_rows = {}
+    for (row, lane), used in sorted(entries.items()):
+        first_rows.setdefault(used.pop(), row)
+    assert sorted(first_rows) == list(range(4 * knots))
+    assert max(first_rows.values()) == 2 * knots - 1
+
+
 # CASE FILES
 
 def check_case_folder(folder):
@@ -475,7 +523,8 @@ def test_generated_cases_replay(tmp_path, knots):
         check_case_folder(folder)
     alternate = gen_cases.read_hex(tmp_path / "table_switch" / "table_alt.hex")
     table = gen_cases.read_hex(tmp_path / "table_switch" / "table.hex")
-    assert sum(old != new for old, new in zip(table, alternate)) == 1
+    assert alternate[0] == table[0] == knots
+    assert all(old != new for old, new in zip(table[1:], alternate[1:]))
 
 
 def test_committed_cases_are_current(tmp_path):
