@@ -18,9 +18,19 @@ did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 004
+     - Close test gaps found by another mutant draw
+     - GDS and the whole sign-off from a clean checkout, SIGNOFF PASS
+     - 1.428
+     - 0.000
+     - 0.026
+     - 0
+     - 0
+     - 3.001
+     - whole sign-off from a clean checkout
    * - 003
      - Add make signoff, point the sign-off at the routed design
-     - GDS and the whole sign-off in both modes
+     - GDS and the whole sign-off in both modes, SIGNOFF FAIL (record only)
      - 1.428
      - 0.000
      - 0.026

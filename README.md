@@ -18,10 +18,11 @@ level memory at the north-east corner, streams on the south edge), drawn by
 
 ## Targets and results
 
-Figures come from the whole sign-off of run 003 (*Run 003: first full pass to
-GDS and the whole sign-off*, in `runs/`) unless another run is named. The
-sign-off verdict of each whole run is in the table of runs in `runs/`, and
-what is still open is listed under Status.
+The block is **signed off**: `make signoff` from a clean checkout gave
+SIGNOFF PASS and every project check passed (run 004, *Run 004: whole
+sign-off from a clean checkout*, in `runs/`). Figures come from that run
+unless another run is named. What the checks leave out is listed under
+Status.
 
 | target | specification | measured |
 |---|---|---|
@@ -29,7 +30,7 @@ what is still open is listed under Status.
 | register bus clock | 60 MHz, core clock divided by two | timed with the core clock, no violation |
 | hold, fast corner, 50 ps uncertainty | no violation | hold slack +0.026 ns |
 | throughput | at least 240 Mpixel/s | 240.01 Mpixel/s (bench, workload run) |
-| update latency | at most 16 cycles | 15 (workload), 16 (sensor-rate pacing) |
+| update latency | at most 16 cycles | 15 (workload), 16 (sensor-rate pacing), worst over the runs 16 |
 | register file read | one cycle, registered address to registered entry, every flop gated | as built |
 | cells | about 32,000 (8 to 16 knots) | 31,709 logic cells at 8 knots |
 | outline | 1.6:1 at 52% starting utilization | die 2,219.52 x 1,387.26 um (1.600:1), 52.0% at placement, 53.8% routed |
@@ -41,9 +42,11 @@ what is still open is listed under Status.
 
 ## Status
 
-The RTL is frozen (*Parrotlet-HDR design plan*, Status). The first whole sign-off passed
-every check but the record of figures, which is written by a run with
-`--record` into `runs/signoff.csv`. Open points and weaknesses:
+The RTL is frozen (*Parrotlet-HDR design plan*, Status). The first whole
+sign-off (run 003) passed every check but the record of figures, which was
+then written into `runs/signoff.csv`. Run 004 repeated the whole flow and
+sign-off from a clean checkout and passed. These points are thin or left out
+by the checks:
 
 - Fast-corner hold has 26 ps of slack at sign-off, against 88 ps in the
   flow's own extraction.
@@ -52,12 +55,13 @@ every check but the record of figures, which is written by a run with
 - The equivalence proof rests on random simulation for 569 of 16,729 compare
   points (the divider's registers).
 - One mutant survives the default draw (the state-out slice's ready output,
-  which the top leaves unconnected, so no test can see it). Other seeds of the
-  draw leave four survivors that have no test yet: a write-response handshake
-  term of the register bank, the level-memory access of flushed rows, one bit
-  of lane 1's noise sum, and an inverted clock at one noise-table entry.
-- The reset synchronizers' test-mode bypass is not reached by the functional
-  bench; the scan shift simulation uses it.
+  which the top leaves unconnected, so no test can see it). A draw with
+  another seed leaves two more that no legal input reaches: a write-response
+  term that differs only between the two reset synchronizer outputs, within a
+  reset pulse shorter than the specification allows, and the level-memory
+  access of flushed rows, which writes a byte that nothing reads again.
+- The table-switch test of the bench expects the table read at the stage the
+  plan gives. A retimed pipeline needs its constant changed.
 
 ## Layout of the repository
 
