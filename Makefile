@@ -58,6 +58,7 @@ export SYNTH_DIR SYNTH_SDC EQUIV_BUDGET_S
 include tools/tools.mk
 include flow/scan.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/xcheck.mk
 
 KEY          := python3 flow/stage_key.py
@@ -282,5 +283,4 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	exit $$status
 
 clean-flow:
-	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(GRID_DIR) $(GLOBAL_DIR) $(NETLIST_DIR) \
-	  $(EQUIV_PLACED_DIR) $(PLACED_DIR) $(TIMING_DIR) $(PICTURE_DIR) $(SIGNOFF_EARLY_DIR) $(KEY_DIR)
+	rm -rf $(FLOW_DIR) $(XCHECK_DIR)

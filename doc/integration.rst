@@ -111,5 +111,69 @@ layout to it.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, LEF, Liberty for the slow, typical and fast
-corners, the netlist, SPEF and the SDC of each mode into ``build/handoff``.
+``make handoff`` writes the views for the SoC from the final database into
+``handoff/`` of the flow's build folder (``build/flow/handoff`` by default),
+and then checks them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - corner or mode
+   * - ``parrotlet_hdr.gds``
+     - merged layout, a copy of the ``gds`` stage's file
+     -
+   * - ``parrotlet_hdr.lef``
+     - abstract with the signal pins, the VDD and VSS straps as supply pins on
+       TopMetal1, and obstructions on Metal1 to TopMetal1 over the whole die
+     -
+   * - ``parrotlet_hdr.v``
+     - routed netlist without fill and antenna cells
+     -
+   * - ``parrotlet_hdr_slow.lib``
+     - timing model of the block
+     - ``func``, slow (1.08 V, 125 C)
+   * - ``parrotlet_hdr_typ.lib``
+     - timing model of the block
+     - ``func``, typical (1.20 V, 25 C)
+   * - ``parrotlet_hdr_fast.lib``
+     - timing model of the block
+     - ``func``, fast (1.32 V, -40 C, SRAMs at -55 C)
+   * - ``parrotlet_hdr_slow.spef``, ``parrotlet_hdr_typ.spef``,
+       ``parrotlet_hdr_fast.spef``
+     - parasitics of the routed design
+     - slow, typical, fast
+   * - ``parrotlet_hdr_func.sdc``
+     - constraints of the block
+     - ``func``
+   * - ``parrotlet_hdr_shift.sdc``
+     - constraints of the block
+     - ``shift``
+
+We write each timing model in a session that loads only its own corner's
+libraries and parasitics. With all three corners loaded, the fast model took
+the slow corner's minimum period. The models are written without input
+drivers, so that no arc includes the driver of a clock pin. Every arc counts
+from a clock pin of the block and includes the insertion delay of the clock
+tree.
+
+The extraction rules have one nominal model. The typical SPEF is that
+extraction, and the slow and fast files scale every capacitance by 1.12 and
+0.88 through their ``C_UNIT`` line, as the sign-off timing does for its wire
+corners.
+
+The SDC files are written out from the committed constraints and need no
+helper script. Port delays count from the clock pin of one register
+(``-reference_pin``) nearest the mean clock arrival over all three corners.
+The sign-off picks that register at each corner on its own, and port slack
+read with these files can therefore differ slightly from the sign-off's. The
+``set_driving_cell`` lines name no library, and each corner's own buffer
+drives the inputs.
+
+The check reads the netlist back with each corner's SPEF and each mode's SDC
+and reports the worst setup and hold slack. A loaded net without parasitics
+fails it. It also holds the LEF, the timing models and the netlist to the
+RTL's ports, the die and the pin plan above. The clock-to-output of every
+output and the minimum period of each clock must fall from the slow model to
+the typical one and again to the fast one.

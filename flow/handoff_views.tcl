@@ -1,0 +1,37 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+set corner      $::env(HANDOFF_CORNER)
+set handoff_dir $flow_dir/handoff
+set work_dir    $flow_dir/handoff_work
+file mkdir $work_dir
+
+read_db $flow_dir/final/final.odb
+
+# LIBRARIES
+# Only this corner is loaded, because a session with all three gave the fast
+# model the slow corner's minimum period.
+set suffixes [dict get $corner_suffixes $corner]
+foreach lib $slow_liberty {
+  set column [string match RM_* [file tail $lib]]
+  read_liberty [string map [list $slow_suffix [lindex $suffixes $column]] $lib]
+}
+
+# CONSTRAINTS
+# The input drivers are left out, so that no arc includes the driver of a
+# clock port.
+set file [open $handoff_dir/${design_top}_func.sdc r]
+set text [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*\n} $text {} text
+set views_sdc $work_dir/${design_top}_func_$corner.sdc
+set file [open $views_sdc w]
+puts -nonewline $file $text
+close $file
+
+read_sdc $views_sdc
+read_spef $handoff_dir/${design_top}_$corner.spef
+
+# TIMING MODEL
+write_timing_model -library_name ${design_top}_[lindex $suffixes 0] -cell_name $design_top \
+  $handoff_dir/${design_top}_$corner.lib
