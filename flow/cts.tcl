@@ -86,6 +86,28 @@ foreach name $macro_names {
   connect_pin [get_full_name $net] $buffer_input
   lappend macro_moves $name $before [get_full_name $net]
 }
+
+# An SRAM that had a leaf of its own leaves that leaf buffer with no load,
+# and a buffer so emptied can empty the one above it. Such buffers go.
+set removed_buffers 0
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed_buffers
+    set emptied 1
+  }
+}
+puts "cts: removed $removed_buffers clock buffers without load"
 estimate_parasitics -placement
 
 # TREE BALANCE
