@@ -73,7 +73,7 @@ from placement:
 
 The worst paths are the threshold products of the innovation test, the SRAM
 read into the capture flops and the divider, all as the plan expected. Every
-endpoint meets with at least 0.78 ns, against the milestone's bound of
+endpoint meets with at least 0.78 ns, against the placement bound of
 -0.42 ns, so no RTL change was needed for timing at this stage.
 
 Not checked
