@@ -18,6 +18,16 @@ did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 005
+     - Remove the clock buffers that moving the SRAM clocks left without load
+     - GDS and the whole sign-off from a clean checkout, SIGNOFF PASS
+     - 1.359
+     - 0.000
+     - 0.025
+     - 0
+     - 0
+     - 3.001
+     - unloaded clock buffers removed, whole sign-off again
    * - 004
      - Close test gaps found by another mutant draw
      - GDS and the whole sign-off from a clean checkout, SIGNOFF PASS

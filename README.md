@@ -19,16 +19,16 @@ level memory at the north-east corner, streams on the south edge), drawn by
 ## Targets and results
 
 The block is **signed off**: `make signoff` from a clean checkout gave
-SIGNOFF PASS and every project check passed (run 004, *Run 004: whole
-sign-off from a clean checkout*, in `runs/`). Figures come from that run
-unless another run is named. What the checks leave out is listed under
+SIGNOFF PASS and every project check passed (run 005, *Run 005: unloaded
+clock buffers removed, whole sign-off again*, in `runs/`). Figures come from
+that run unless another run is named. What the checks leave out is listed under
 Status.
 
 | target | specification | measured |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 3% uncertainty | 120 MHz (8.333 ns) | setup slack +1.428 ns, both modes, all corners |
+| core clock, slow corner, 5% OCV, 3% uncertainty | 120 MHz (8.333 ns) | setup slack +1.359 ns, both modes, all corners |
 | register bus clock | 60 MHz, core clock divided by two | timed with the core clock, no violation |
-| hold, fast corner, 50 ps uncertainty | no violation | hold slack +0.026 ns |
+| hold, fast corner, 50 ps uncertainty | no violation | hold slack +0.025 ns |
 | throughput | at least 240 Mpixel/s | 240.01 Mpixel/s (bench, workload run) |
 | update latency | at most 16 cycles | 15 (workload), 16 (sensor-rate pacing), worst over the runs 16 |
 | register file read | one cycle, registered address to registered entry, every flop gated | as built |
@@ -37,19 +37,19 @@ Status.
 | pins | streams south in the hub's order; bus, clocks, resets, scan west | floorplan check passes |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5, checks pass |
 | scan | full scan, eight chains, shift at 25 MHz | 8 chains of 614 or 615 flops, shift simulation passes |
-| static IR drop | within 3% per rail | 0.16% (1.9 mV), fed along the TopMetal1 straps |
+| static IR drop | within 3% per rail | 0.16% (1.9 mV) at 54.3 mW, fed along the TopMetal1 straps |
 | DRC, LVS, antennas | clean | clean (kit SRAMs as black boxes) |
 
 ## Status
 
 The RTL is frozen (*Parrotlet-HDR design plan*, Status). The first whole
 sign-off (run 003) passed every check but the record of figures, which was
-then written into `runs/signoff.csv`. Run 004 repeated the whole flow and
-sign-off from a clean checkout and passed. These points are thin or left out
+then written into `runs/signoff.csv`. Runs 004 and 005 repeated the whole
+flow and sign-off from a clean checkout and passed. These points are thin or left out
 by the checks:
 
-- Fast-corner hold has 26 ps of slack at sign-off, against 88 ps in the
-  flow's own extraction.
+- Fast-corner hold has 25 ps of slack at sign-off. The flow extracts with
+  nominal RC and sees more, while the sign-off uses min RC at the fast corner.
 - The static drop is measured with the supply along the whole TopMetal1
   straps, not at the SoC's TopMetal2 crossings.
 - The equivalence proof rests on random simulation for 569 of 16,729 compare
