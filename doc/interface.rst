@@ -340,6 +340,61 @@ Where requests meet
      - ``tready`` is low until the synchronizer releases; the first beats are
        dropped unless they start a frame
 
+Clock domains and crossings
+---------------------------
+
+``clk_core`` and ``clk_axil`` are related: ``clk_axil`` is ``clk_core``
+divided by two outside the block, and its rising edges meet every other
+``clk_core`` edge within 100 ps at the pins. Every crossing between them is
+therefore a timed synchronous path with one ``clk_core`` period, and none has
+a synchronizer. The SoC owns the divider and the 100 ps window, and everything
+else below is inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signals
+     - direction
+     - type
+     - what the receiver relies on
+   * - WIDTH, HEIGHT, GAIN, GHOST_THRESHOLD, BLACK_LEVEL, THRESHOLD
+     - ``clk_axil`` to ``clk_core``
+     - multi-bit, staging register into a shadow
+     - the shadow loads on the ``clk_core`` edge that starts a frame and
+       takes the staging value from before that edge
+   * - CTRL.ENABLE
+     - ``clk_axil`` to ``clk_core``
+     - level
+     - read at each frame start
+   * - noise-table write request, address and data
+     - ``clk_axil`` to ``clk_core``
+     - pulse of one ``clk_axil`` cycle with its data held
+     - the entry is written on both ``clk_core`` edges of the pulse, with the
+       same data
+   * - STATUS write-one-to-clear requests
+     - ``clk_axil`` to ``clk_core``
+     - pulse of one ``clk_axil`` cycle
+     - a flag that is set on the same edge stays set
+   * - STATUS, FRAME_COUNT, core ready
+     - ``clk_core`` to ``clk_axil``
+     - level and multi-bit
+     - sampled on a ``clk_axil`` edge one ``clk_core`` period after launch
+   * - ``rst_core_n``, ``rst_axil_n``
+     - pin to its own clock
+     - asynchronous reset
+     - two-flop synchronizers, one releasing only on a clock edge and one
+       that asserts and releases on clock edges
+   * - ``scan_en``, ``test_mode``
+     - pin
+     - static
+     - held low in mode ``func``
+
+Evidence: static timing of both modes at every corner times each crossing,
+the sign-off crossing check searches the netlist with the two clocks
+related and the two resets declared, and the bench's ``registers``,
+``reset_core`` and ``reset_axil`` runs exercise the staging write at a
+frame start, the table write against a lane read and each reset alone.
+
 Resets
 ------
 
