@@ -8,10 +8,210 @@ file mkdir $handoff_dir
 read_db $final_dir/final.odb
 
 # LEF ABSTRACT
-# Every layer that the block uses, TopMetal1 included, is blocked over the
-# whole die. The SoC may cross the block on TopMetal2 alone and drops its vias
-# onto the TopMetal1 supply pins from there.
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_top.lef
+# The writer blocks every layer in use over the whole die, pins included, so
+# its obstructions are replaced. Each signal pin keeps a corridor on its own
+# layer from the die edge to the pin's inner end, and each supply strap stays
+# uncovered, both with the layer's spacing around them. The rest of every
+# layer that the writer blocked stays blocked. The SoC may cross the block on
+# TopMetal2 alone and drops its vias onto the TopMetal1 straps from there.
+set whole_lef $flow_dir/handoff_work/$design_top.whole.lef
+write_abstract_lef -bloat_occupied_layers $whole_lef
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+# Openings around pins
+set openings {}
+set corridors {}
+foreach bterm [$block getBTerms] {
+  set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set width [expr {min([$box getDX], [$box getDY])}]
+      set length [expr {max([$box getDX], [$box getDY])}]
+      set spacing [[$box getTechLayer] getSpacing $width $length]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      set opening [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+                        [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+      if {!$supply} {
+        if {$y0 == [$die yMin]} {
+          set edge south
+          lset opening 1 $y0
+        } elseif {$x0 == [$die xMin]} {
+          set edge west
+          lset opening 0 $x0
+        } elseif {$y1 == [$die yMax]} {
+          set edge north
+          lset opening 3 $y1
+        } elseif {$x1 == [$die xMax]} {
+          set edge east
+          lset opening 2 $x1
+        } else {
+          error "handoff: pin [$bterm getName] does not touch the die edge"
+        }
+        lappend corridors [list $edge $layer [$bterm getNet] {*}$opening]
+      }
+      dict lappend openings $layer $opening
+    }
+  }
+}
+
+# Other nets in the corridors
+# The corridors are only honest if no metal of another net lies in them, so
+# every wire that comes near an edge with pins is searched.
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+set bands {}
+foreach corridor $corridors {
+  lassign $corridor edge layer net x0 y0 x1 y1
+  if {![dict exists $bands $edge]} {
+    dict set bands $edge [list $x0 $y0 $x1 $y1]
+  }
+  lassign [dict get $bands $edge] bx0 by0 bx1 by1
+  dict set bands $edge [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] \
+                             [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set intruders {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set bounds [$wire getBBox]
+  if {$bounds eq "NULL"} continue
+  set near {}
+  dict for {edge band} $bands {
+    if {[overlaps $band [list [$bounds xMin] [$bounds yMin] [$bounds xMax] [$bounds yMax]]]} {
+      lappend near $edge
+    }
+  }
+  if {![llength $near]} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      foreach corridor $corridors {
+        lassign $corridor edge layer owner
+        if {$edge in $near && $layer in $layers && $owner ne $net && [overlaps $box [lrange $corridor 3 6]]} {
+          lappend intruders "[$net getName] in the corridor of [$owner getName]"
+        }
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      foreach corridor $corridors {
+        if {[[$sbox getTechLayer] getName] eq [lindex $corridor 1] && [overlaps $box [lrange $corridor 3 6]]} {
+          lappend intruders "[$net getName] in the corridor of [[lindex $corridor 2] getName]"
+        }
+      }
+    }
+  }
+}
+if {[llength $intruders]} {
+  error "handoff: [llength $intruders] wires lie in pin corridors, first [lindex $intruders 0]"
+}
+
+# Blocked rectangles of a layer
+# The area left blocked is cut into rectangles along one axis, and slabs with
+# the same cuts are merged. Both axes are tried and the shorter list is kept.
+proc blocked_rects {area openings} {
+  set best {}
+  foreach axis {0 1} {
+    lassign [expr {$axis ? {1 0 3 2} : {0 1 2 3}}] u0 v0 u1 v1
+    set edges [list [lindex $area $u0] [lindex $area $u1]]
+    foreach box $openings {
+      lappend edges [lindex $box $u0] [lindex $box $u1]
+    }
+    set edges [lsort -integer -unique $edges]
+    set slabs {}
+    foreach a [lrange $edges 0 end-1] b [lrange $edges 1 end] {
+      if {$a < [lindex $area $u0] || $b > [lindex $area $u1]} continue
+      set covered {}
+      foreach box $openings {
+        if {[lindex $box $u0] <= $a && [lindex $box $u1] >= $b} {
+          lappend covered [list [lindex $box $v0] [lindex $box $v1]]
+        }
+      }
+      set free {}
+      set low [lindex $area $v0]
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span start end
+        if {$start > $low} {
+          lappend free [list $low [expr {min($start, [lindex $area $v1])}]]
+        }
+        set low [expr {max($low, $end)}]
+      }
+      if {$low < [lindex $area $v1]} {
+        lappend free [list $low [lindex $area $v1]]
+      }
+      if {[llength $slabs] && [lindex $slabs end 2] eq $free} {
+        lset slabs end 1 $b
+      } else {
+        lappend slabs [list $a $b $free]
+      }
+    }
+    set rects {}
+    foreach slab $slabs {
+      lassign $slab a b free
+      foreach span $free {
+        lassign $span low high
+        lappend rects [expr {$axis ? [list $low $a $high $b] : [list $a $low $b $high]}]
+      }
+    }
+    if {![llength $best] || [llength $rects] < [llength $best]} {
+      set best $rects
+    }
+  }
+  return $best
+}
+
+# Obstructions
+set file [open $whole_lef r]
+set lines [split [read $file] "\n"]
+close $file
+set obs_start [lsearch -regexp $lines {^\s*OBS\s*$}]
+if {$obs_start < 0} {
+  error "handoff: $whole_lef has no obstructions"
+}
+set blocked_layers {}
+foreach line [lrange $lines $obs_start end] {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    lappend blocked_layers $layer
+  } elseif {[regexp {^\s*END\s*$} $line]} {
+    break
+  }
+}
+set file [open $handoff_dir/$design_top.lef w]
+puts $file [join [lrange $lines 0 $obs_start] "\n"]
+foreach layer $blocked_layers {
+  set layer_openings [expr {[dict exists $openings $layer] ? [dict get $openings $layer] : {}}]
+  puts $file "    LAYER $layer ;"
+  foreach rect [blocked_rects $die_box $layer_openings] {
+    puts $file [format "     RECT  %s %s %s %s ;" {*}[lmap value $rect {expr {double($value) / $dbu}}]]
+  }
+}
+puts $file "  END\nEND $design_top\nEND LIBRARY"
+close $file
 
 # PIN ORDER
 # Signal pins by edge, numbered west to east along the south edge and south to
