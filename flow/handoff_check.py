@@ -30,9 +30,9 @@ PORT_GROUPS = [
     ("scan", r"scan_|test_mode"),
     ("resets", r"rst_"),
 ]
-# Model slack against flat slack through a port, ns. An optimistic model can
-# hide a miss at the top, so it gets the tighter bound; a pessimistic one only
-# costs the SoC margin.
+# Model slack against flat slack through a port, ns, in setup and in hold. An
+# optimistic model can hide a miss at the top, so it gets the tighter bound; a
+# pessimistic one only costs the SoC margin.
 MODEL_OPTIMISM = 0.010
 MODEL_PESSIMISM = 0.025
 
@@ -106,7 +106,7 @@ def read_lef(path):
         keyword = fields[0]
         if keyword == "MACRO":
             name, section = fields[1], None
-            macros[name] = {"class": None, "size": None, "pins": {}, "obs": set()}
+            macros[name] = {"class": None, "size": None, "pins": {}, "obs": {}}
         elif name is None:
             continue
         elif section is None and keyword == "CLASS":
@@ -132,7 +132,10 @@ def read_lef(path):
         elif section == "pin" and keyword == "END" and fields[1:] == [pin]:
             section = None
         elif section == "obs" and keyword == "LAYER":
-            macros[name]["obs"].add(fields[1])
+            layer = fields[1]
+            macros[name]["obs"].setdefault(layer, [])
+        elif section == "obs" and keyword == "RECT":
+            macros[name]["obs"][layer].append(tuple(float(value) for value in fields[1:5]))
         elif section == "obs" and fields == ["END"]:
             section = None
     return macros
@@ -195,9 +198,18 @@ def check_lef(path, top, die, ports, south_ports, south_layer, west_layer, suppl
         if layers != {supply_layer}:
             raise CheckFailed(f"{path}: {net} on {sorted(layers)}, not {supply_layer} alone")
         lines.append(f"lef supply pin      {net}, {len(pin['shapes'])} straps on {supply_layer}")
-    if macro["obs"] != set(blocked_layers):
+    if set(macro["obs"]) != set(blocked_layers):
         raise CheckFailed(f"{path}: obstructions on {sorted(macro['obs'])}, expected {blocked_layers}")
-    lines.append(f"lef obstructions    {' '.join(blocked_layers)}")
+
+    # Every pin must stay clear of the obstructions on its own layer. The
+    # signal pins reach the die edge, so the SoC's router enters them there.
+    for name, pin in macro["pins"].items():
+        for layer, (x0, y0, x1, y1) in pin["shapes"]:
+            for left, bottom, right, top in macro["obs"].get(layer, []):
+                if left <= x1 and x0 <= right and bottom <= y1 and y0 <= top:
+                    raise CheckFailed(f"{path}: pin {name} touches an obstruction on {layer}")
+    rects = sum(len(boxes) for boxes in macro["obs"].values())
+    lines.append(f"lef obstructions    {' '.join(blocked_layers)}, {rects} rectangles, clear of every pin")
     return lines
 
 
@@ -297,7 +309,7 @@ def clock_to_output(arcs):
     return max(delays) if delays else None
 
 
-def check_liberty(paths, top, ports, periods):
+def check_liberty(paths, top, ports, periods, left_out):
     lines, outputs = [], {}
     for corner, path in paths:
         library, pins = read_liberty(path, top)
@@ -305,6 +317,13 @@ def check_liberty(paths, top, ports, periods):
         extra = sorted(set(pins) - set(ports))
         if missing or extra:
             raise CheckFailed(f"{path}: pins missing {missing[:5]}, pins not in the top {extra[:5]}")
+        # The reset pins' bound ignores clock latency, which no arc from a clock
+        # pin can carry, so the models must have no arc on them or from them.
+        for name, pin in pins.items():
+            for related, kind, tables in pin["arcs"]:
+                if name in left_out or related in left_out:
+                    raise CheckFailed(f"{path}: {kind} arc from {related} to {name}, but the models leave "
+                                      f"{', '.join(sorted(left_out))} out")
         untimed, checks, delays = [], 0, {}
         for name, pin in pins.items():
             if pin["direction"] != ports[name]:
@@ -327,7 +346,7 @@ def check_liberty(paths, top, ports, periods):
                 if delay is None or delay <= 0.0:
                     raise CheckFailed(f"{path}: output {name} has no clock-to-output delay")
                 delays[name] = delay
-        unexpected = sorted(name for name in untimed if not matches(name, UNTIMED_PORTS))
+        unexpected = sorted(name for name in untimed if not matches(name, UNTIMED_PORTS) and name not in left_out)
         if unexpected:
             raise CheckFailed(f"{path}: ports without arcs {unexpected[:8]}")
         periods_met = {clock: max([max(values) for related, kind, tables in pins[clock]["arcs"]
@@ -340,7 +359,7 @@ def check_liberty(paths, top, ports, periods):
         insertion = [max(values) for related, kind, tables in pins["clk_core"]["arcs"]
                      if kind == "max_clock_tree_path" for values in tables.values() if values]
         lines.append(f"liberty {corner:5}       {library}, {len(pins)} pins, {checks} arcs, "
-                     f"{len(untimed)} pins without arcs")
+                     f"{len(untimed)} pins without arcs, {len(left_out)} of them the reset pins")
         lines.append(f"liberty {corner:5}       clock-to-output {min(delays.values()):.3f} to {delays[worst]:.3f} ns "
                      f"({worst}), clk_core insertion {max(insertion):.3f} ns")
         lines.append(f"liberty {corner:5}       minimum period "
@@ -457,11 +476,12 @@ def read_port_slack(path):
     slacks = {}
     with open(path) as handle:
         header = handle.readline().split()
-        if header != ["port", "direction", "slack_ns"]:
+        if header != ["port", "direction", "setup_ns", "hold_ns"]:
             raise CheckFailed(f"{path}: not a table of port slack")
         for line in handle:
-            port, direction, slack = line.split()
-            slacks[port] = (direction, None if slack == "-" else float(slack))
+            port, direction, setup, hold = line.split()
+            slacks[port] = (direction, {check: None if value == "-" else float(value)
+                                        for check, value in (("setup", setup), ("hold", hold))})
     if not slacks:
         raise CheckFailed(f"{path}: no ports")
     return slacks
@@ -476,43 +496,79 @@ def latency_free_ports(sdc_path):
     return ports
 
 
-def compare_ports(flat_path, model_path, sdc_path, corner):
+def port_group(port):
+    group = next((name for name, pattern in PORT_GROUPS if re.match(pattern, port)), None)
+    if group is None:
+        raise CheckFailed(f"port {port} is in no port group")
+    return group
+
+
+def compare_ports(flat_path, model_path, left_out, corner):
     flat, model = read_port_slack(flat_path), read_port_slack(model_path)
     if set(flat) != set(model):
         raise CheckFailed(f"{model_path}: ports differ from {flat_path}")
-    latency_free = latency_free_ports(sdc_path)
-    rows, failures = {}, []
-    for port, (direction, flat_slack) in sorted(flat.items()):
-        model_slack = model[port][1]
-        if (flat_slack is None) != (model_slack is None):
-            failures.append(f"{port} is timed only in the {'flat timing' if model_slack is None else 'model'}")
-            continue
-        if flat_slack is None:
-            continue
-        group = next((name for name, pattern in PORT_GROUPS if re.match(pattern, port)), None)
-        if group is None:
-            raise CheckFailed(f"port {port} is in no port group")
-        difference = model_slack - flat_slack
-        row = rows.setdefault((group, direction), {"ports": 0, "flat": [], "model": [], "difference": []})
-        row["ports"] += 1
-        row["flat"].append(flat_slack)
-        row["model"].append(model_slack)
-        row["difference"].append(difference)
-        if port not in latency_free and not -MODEL_PESSIMISM <= difference <= MODEL_OPTIMISM:
-            failures.append(f"{port}: model slack {model_slack:.4f} ns, flat {flat_slack:.4f} ns")
-    lines = [f"model {corner:5}         setup slack through the ports, {corner} timing model against flat timing, ns",
-             f"  {'group':14} {'direction':9} {'ports':>5} {'flat':>8} {'model':>8} {'difference':>17}"]
+    lines, failures, judged = [], [], 0
     order = [name for name, pattern in PORT_GROUPS]
-    for (group, direction), row in sorted(rows.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
-        lines.append(f"  {group:14} {direction:9} {row['ports']:5d} {min(row['flat']):8.3f} {min(row['model']):8.3f} "
-                     f"{min(row['difference']):+8.3f} {max(row['difference']):+8.3f}")
-    if latency_free:
-        lines.append(f"  not judged: {', '.join(sorted(latency_free))}, whose bound ignores clock latency, "
-                     f"while the model checks them against the clock pin")
-    if failures:
-        raise CheckFailed(f"model slack departs from flat slack by more than {MODEL_OPTIMISM} ns optimistic or "
-                          f"{MODEL_PESSIMISM} ns pessimistic at "
-                          f"{len(failures)} of {len(flat)} ports: {'; '.join(failures[:3])}")
+    for check in ("setup", "hold"):
+        rows = {}
+        for port, (direction, flat_slacks) in sorted(flat.items()):
+            flat_slack, model_slack = flat_slacks[check], model[port][1][check]
+            if port in left_out:
+                if model_slack is not None:
+                    failures.append(f"{corner} {check} {port} is timed in the model, which leaves it out")
+                continue
+            if (flat_slack is None) != (model_slack is None):
+                failures.append(f"{corner} {check} {port} is timed only in the "
+                                f"{'flat timing' if model_slack is None else 'model'}")
+                continue
+            if flat_slack is None:
+                continue
+            judged += 1
+            difference = model_slack - flat_slack
+            row = rows.setdefault((port_group(port), direction), {"ports": 0, "flat": [], "model": [], "difference": []})
+            row["ports"] += 1
+            row["flat"].append(flat_slack)
+            row["model"].append(model_slack)
+            row["difference"].append(difference)
+            if not -MODEL_PESSIMISM <= difference <= MODEL_OPTIMISM:
+                failures.append(f"{corner} {check} {port}: model slack {model_slack:.4f} ns, flat {flat_slack:.4f} ns")
+        if not rows:
+            raise CheckFailed(f"{model_path}: no port is timed in {check}")
+        lines.append(f"model {corner:5} {check:5}   slack through the ports, timing model against flat timing, ns")
+        lines.append(f"  {'group':14} {'direction':9} {'ports':>5} {'flat':>8} {'model':>8} {'difference':>17}")
+        for (group, direction), row in sorted(rows.items(), key=lambda item: (order.index(item[0][0]), item[0][1])):
+            lines.append(f"  {group:14} {direction:9} {row['ports']:5d} {min(row['flat']):8.3f} "
+                         f"{min(row['model']):8.3f} {min(row['difference']):+8.3f} {max(row['difference']):+8.3f}")
+    flat_left_out = [f"{port} {flat[port][1]['setup']:.3f}" for port in sorted(left_out)
+                     if port in flat and flat[port][1]["setup"] is not None]
+    lines.append(f"  left out of the model: {', '.join(sorted(left_out))}, whose bound ignores clock latency "
+                 f"(flat setup slack {', '.join(flat_left_out) or 'none'} ns)")
+    return lines, failures, judged
+
+
+def read_resets(path, left_out, corner):
+    arrivals = {}
+    with open(path) as handle:
+        header = handle.readline().split()
+        if header != ["pin", "target", "kind", "min_ns", "max_ns"]:
+            raise CheckFailed(f"{path}: not a table of reset delays")
+        for line in handle:
+            pin, target, kind, early, late = line.split()
+            if kind not in ("synchronizer", "output") or "-" in (early, late):
+                raise CheckFailed(f"{path}: unparsed row '{line.strip()}'")
+            group = "synchronizers" if kind == "synchronizer" else port_group(target)
+            row = arrivals.setdefault((pin, group), [])
+            row.append((float(early), float(late)))
+    for pin in sorted(left_out):
+        if (pin, "synchronizers") not in arrivals:
+            raise CheckFailed(f"{path}: no delay from {pin} to a synchronizer")
+    lines = [f"resets {corner:5}        delay from each reset pin to its synchronizers, and on its fall to the "
+             f"outputs, ns",
+             f"  {'pin':11} {'to':14} {'count':>5} {'min':>8} {'max':>8}"]
+    order = ["synchronizers"] + [name for name, pattern in PORT_GROUPS]
+    for (pin, group), row in sorted(arrivals.items(), key=lambda item: (item[0][0], order.index(item[0][1]))):
+        lines.append(f"  {pin:11} {group:14} {len(row):5d} {min(early for early, late in row):8.3f} "
+                     f"{max(late for early, late in row):8.3f}")
     return lines
 
 
@@ -533,8 +589,10 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--cell-lefs", nargs="+", required=True)
     parser.add_argument("--readback", nargs="+", required=True)
-    parser.add_argument("--ports", nargs=3, metavar=("CORNER", "FLAT", "MODEL"),
-                        help="port slack tables of the flat timing and of the timing model")
+    parser.add_argument("--ports", nargs=3, action="append", metavar=("CORNER", "FLAT", "MODEL"), default=[],
+                        help="port slack tables of the flat timing and of the timing model of one corner")
+    parser.add_argument("--resets", nargs=2, action="append", metavar=("CORNER", "DELAYS"), default=[],
+                        help="delays from the reset pins in the flat timing of one corner")
     arguments = parser.parse_args()
 
     top, folder = arguments.top, arguments.handoff
@@ -553,15 +611,31 @@ def main():
                                  read_settings_list(settings, "south_ports"))
         lines += check_netlist(f"{folder}/{top}.v", top, ports, physical_only_cells(arguments.cell_lefs))
         periods = read_periods(f"{folder}/{top}_func.sdc")
-        lines += check_liberty([(corner, f"{folder}/{top}_{corner}.lib") for corner in corners], top, ports, periods)
+        left_out = latency_free_ports(f"{folder}/{top}_func.sdc")
+        lines += check_liberty([(corner, f"{folder}/{top}_{corner}.lib") for corner in corners], top, ports, periods,
+                               left_out)
         lines += check_spef([(corner, f"{folder}/{top}_{corner}.spef") for corner in corners], top,
                             ["1.12", "1", "0.88"])
         lines += check_sdc([("func", f"{folder}/{top}_func.sdc"), ("shift", f"{folder}/{top}_shift.sdc")],
                            [["clk_core", "clk_axil"], ["clk_shift"]])
         lines += check_readback(arguments.readback)
-        if arguments.ports:
-            corner, flat, model = arguments.ports
-            lines += compare_ports(flat, model, f"{folder}/{top}_func.sdc", corner)
+        compared = [corner for corner, flat, model in arguments.ports]
+        if sorted(compared) != sorted(corners):
+            raise CheckFailed(f"port slack given for {' '.join(compared) or 'no corner'}, expected {' '.join(corners)}")
+        failures, judged = [], 0
+        for corner, flat, model in arguments.ports:
+            corner_lines, corner_failures, corner_judged = compare_ports(flat, model, left_out, corner)
+            lines += corner_lines
+            failures += corner_failures
+            judged += corner_judged
+        if failures:
+            raise CheckFailed(f"model slack departs from flat slack by more than {MODEL_OPTIMISM} ns optimistic or "
+                              f"{MODEL_PESSIMISM} ns pessimistic at {len(failures)} of {judged} port checks: "
+                              f"{'; '.join(failures[:3])}")
+        if sorted(corner for corner, path in arguments.resets) != sorted(corners):
+            raise CheckFailed("reset delays are not given for every corner")
+        for corner, path in arguments.resets:
+            lines += read_resets(path, left_out, corner)
     except (CheckFailed, OSError, KeyError, ValueError) as error:
         print("\n".join(lines))
         print(f"HANDOFF CHECK FAIL: {error}")

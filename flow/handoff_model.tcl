@@ -47,11 +47,12 @@ read_verilog $work_dir/model_top.v
 link_design model_top
 
 # CONSTRAINTS
-# The block's own constraints, with each port budget counted from the block's
-# clock pin. The tree's delay to the reference register, from the flat timing
-# of the same corner, moves into the port delay: inputs arrive that much later
-# and outputs are required that much later. The source latency stays with the
-# clock, so it is taken off the arrival at the reference register.
+# The block's own constraints without the reset pins' bounds, which the models
+# leave out, and with each port budget counted from the block's clock pin. The
+# tree's delay to the reference register, from the flat timing of the same
+# corner, moves into the port delay: inputs arrive that much later and outputs
+# are required that much later. The source latency stays with the clock, so it
+# is taken off the arrival at the reference register.
 set references {}
 set file [open $check_dir/func_$corner.reference.tsv r]
 gets $file header
@@ -62,8 +63,9 @@ while {[gets $file line] >= 0} {
 close $file
 
 set file [open $handoff_dir/${design_top}_func.sdc r]
-set text [read $file]
+set text [string map [list "\\\n" " "] [read $file]]
 close $file
+set text [drop_latency_free_bounds $text]
 set source_latency {}
 foreach {match side value clock} [regexp -all -inline -line \
     {^set_clock_latency -source -(early|late) (\S+) \[get_clocks \{(\w+)\}\]} $text] {

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/handoff_ports.tcl
 set_thread_count $threads
 
 set corner      $::env(HANDOFF_CORNER)
@@ -21,9 +22,19 @@ foreach lib $slow_liberty {
 # The input drivers are left out, so that no arc includes the driver of a
 # clock port.
 set file [open $handoff_dir/${design_top}_func.sdc r]
-set text [read $file]
+set text [string map [list "\\\n" " "] [read $file]]
 close $file
 regsub -all -line {^set_driving_cell .*\n} $text {} text
+
+# The reset pins are bounded by a delay that ignores clock latency. An arc
+# from the clock pin would add the tree's insertion to that bound, so the
+# models have no arcs on the pins, and the read-back reports their delays for
+# the SoC instead.
+set reset_ports [latency_free_ports $text]
+set text [drop_latency_free_bounds $text]
+if {[llength $reset_ports]} {
+  append text "\nset_false_path -from \[get_ports {$reset_ports}\]\n"
+}
 set views_sdc $work_dir/${design_top}_func_$corner.sdc
 set file [open $views_sdc w]
 puts -nonewline $file $text

@@ -102,11 +102,17 @@ table-read-timing-bad: $(ROUTED_DEF)
 	grep -q "worst slack -" $(TABLE_READ_DIR)_bad/table_read.log
 
 # TIMING MODEL AGAINST SIGN-OFF
-# The slow timing model's setup slack through each port group beside the
-# sign-off's at the same budgets. It reports and judges nothing.
+# Each corner's timing model beside the sign-off's timing of the same corner,
+# setup and hold slack through each port group at the same budgets. It reports
+# and judges nothing.
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
 model-port-slack: $(HANDOFF_CHECK_DIR)/passed
-	python3 scripts/port_slack_compare.py --model $(HANDOFF_CHECK_DIR)/model_slow.ports.tsv \
-	  --signoff $(SIGNOFF_DIR)/timing/func/slow_1p08V_125C/sta.tsv | tee $(HANDOFF_CHECK_DIR)/model_signoff.rpt
+	python3 scripts/port_slack_compare.py $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+	  $(HANDOFF_CHECK_DIR)/model_$(corner).ports.tsv $(SIGNOFF_DIR)/timing/func/$(SIGNOFF_CORNER_$(corner))/sta.tsv) \
+	  > $(HANDOFF_CHECK_DIR)/model_signoff.rpt; status=$$?; cat $(HANDOFF_CHECK_DIR)/model_signoff.rpt; exit $$status
 
 # ROUTED PICTURE
 # The layout tool draws no pictures, so the open one reads the final DEF.
