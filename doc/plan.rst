@@ -376,10 +376,14 @@ than one point.
   to east). Each pair faces a channel of about 150 um that holds the capture
   flops and opens south into the lanes. Three pairs take 3 x (2 x 191 + 150) =
   1,596 um of the width.
-* Lane 0 sits under the X pair, the noise table under the Z pair between the
-  lanes, lane 1 under the Y pair. Front halves lie along the south edge next to
-  the stream pins, back halves nearer the channel mouths. About 600 um of core
-  height remains below the strips.
+* Each lane is split into its front half, placed in the west next to the
+  pixel and state inputs, and its back half, placed in the east next to the
+  state output, lane 0 west of lane 1 in both. The two halves share few nets,
+  and the hub's pin order puts the inputs on the western 1,270 um of the south
+  edge and the output on the rest. The noise table sits under the Z pair,
+  between the front and the back halves. About 600 um of core height remains
+  below the strips. The first plan put each lane under its own pair, and
+  *Placement as built* below gives why the flow does not.
 * The level memory sits unrotated at the north-east corner with its pins
   facing south. Its Metal4 supply bars run north-south like the TopMetal1
   straps, so it gets its own Metal5 stripes across them.
@@ -390,9 +394,197 @@ All three streams leave on the south edge in the order of the ISP stream hub,
 recorded at RTL freeze in the integration notes. The register bus, clocks,
 resets and scan use the west edge. The north and east edges have no pins.
 
-Signals use Metal1 to Metal5 and the power grid Metal5 and TopMetal1.
-TopMetal2 belongs to the chip. The block's supply pins are its TopMetal1
-straps, and static drop stays within 3% per rail.
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The flow places the macros, their 10 um halos, the channel-mouth blockages
+(40 um above and below each mouth, at most half filled) and the pins. The
+placer puts every standard cell. The netlist is flat and most logic cells
+carry generated names, so ``make picture-units`` gives each cell the unit of
+the named registers and macros that its output reaches, and reports where
+each unit lies. Clock, repair and hold buffers and tie cells keep no unit.
+
+.. figure:: images/units.png
+   :width: 100%
+
+   Placed units of the routed database of run 007 (release 1.0). Lane 0 is
+   blue and lane 1 orange, each with its front half light and its back half
+   dark. The noise table is green, the line window's capture flops and
+   control purple, the level memory's logic cyan, the register bank and
+   shadows pink, frame control and the reset synchronizers brown, the stream
+   slices yellow, and buffers and ties grey. Filler and decap cells are not
+   drawn. Macros are outlined and named by word part and bank, and the
+   hatched boxes are the channel-mouth blockages.
+
+The lanes did not stay under their SRAM pairs. Each lane is split into its
+two halves, which share few nets (82 in lane 0 and 54 in lane 1), and the
+stream pins pull them apart. The front halves lie in the west with the pixel
+and state inputs (pins from 40 to 1,271 um), and the back halves in the east
+with the state output (pins from 1,283 to 2,180 um). Within each group the
+lanes keep the bit order of the pins, lane 0 to the west.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - centroid x, y (um)
+     - west of the centre line
+   * - lane 0, front half
+     - 5,467
+     - 384, 326
+     - 100%
+   * - lane 0, back half
+     - 6,726
+     - 1,376, 269
+     - 16%
+   * - lane 1, front half
+     - 5,338
+     - 599, 219
+     - 100%
+   * - lane 1, back half
+     - 6,771
+     - 1,723, 430
+     - 11%
+   * - noise table
+     - 2,800
+     - 1,082, 418
+     - 63%
+   * - line window capture, X, Z and Y pairs
+     - 134, 135, 132
+     - x 349, 903 and 1,454, y 982
+     - 100%, 97%, 0%
+   * - level memory
+     - 287
+     - 1,729, 1,045
+     - 1%
+   * - register bank and shadows
+     - 1,019
+     - 405, 449
+     - 100%
+   * - frame control and resets
+     - 624
+     - 1,224, 808
+     - 43%
+   * - stream slices
+     - 1,646
+     - 1,175, 273
+     - 45%
+
+The centre line lies at x = 1,110 um. The X pair spans 82 to 615 um, the Z
+pair 635 to 1,167 um and the Y pair 1,187 to 1,720 um. Within the width of
+its own pair lie 43% of the cells of lane 0, 14% of those of lane 1 and 77%
+of those of the noise table.
+
+* The back half of lane 0 lies 1,250 um from the X pair's capture flops,
+  which feed it on 137 nets. The back half of lane 1 lies 616 um from the Y
+  pair's.
+* The noise table sits under the Z pair as planned. It is compact (a spread
+  of 111 by 94 um) and lies between the front and the back halves, 330 to
+  703 um from the centroid of each half.
+* The register bank and shadows sit at the west edge, the stream slices along
+  the south edge next to their pins, and the level memory's logic along the
+  memory's pin edge and in the Y channel.
+
+Timing closed with this placement (setup slack +1.147 ns at the slow corner,
+run 007), and the flow sets no placement guides. We tried guides on copies
+of the release database, with the layout tool's regions, which act as
+fences and keep every other cell out. Each lane's registers were fenced
+under its pair and the table's under the Z pair. At placement, with ideal
+clocks at the slow corner, the lanes' worst setup slack fell from -0.100 to
+-2.681 ns, the table read's from +2.918 to +0.858 ns, and the wire length
+rose from 1.80 to 3.90 m. Fencing every cell of the lanes and the table was
+worse still (-15.4 ns). The register bank, the slices and the line window's
+control, pushed out of the fences, filled the SRAM channels. The plan's
+arrangement does not suit the hub's pin order, which puts a lane's inputs
+and its output at opposite ends of the south edge.
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5, and TopMetal2 belongs to the chip. The grid
+joins the Metal1 rails (0.44 um) by via stacks to vertical TopMetal1 straps
+2.2 um wide, VDD and VSS alternating every 37.8 um, so each net has a strap
+every 75.6 um, 29 across the core, each 1,365 um long. The straps are the
+block's supply pins, and the SoC's TopMetal2 straps cross them at most every
+400 um. The rotated line macros have east-west Metal4 supply bars, which the
+straps cross and join by via stacks. Only the level memory gets Metal5
+stripes (2.0 um wide, every 15.12 um per net), because no strap crosses its
+north-south bars. The core has no Metal5.
+
+The specification allows 3% of static drop per rail, 36 mV at 1.2 V. The
+SoC's own grid drop adds to ours, so the block should use a small share of
+it. At the sign-off's power of 54.46 mW (run 007), each net carries 45.4 mA,
+of which 30.7 mA come from the standard cells through the rails and 14.7 mA
+from the SRAMs straight into the straps. A strap then carries 1.57 mA on average
+(1.15 uA per um of its length). The busiest strap collects 2.25 mA from
+cells, and the densest 75.6 um square of cells draws 64 mA/mm2, four times
+the mean of the rows. We take the sheet and via resistances from the
+technology LEF and estimate each part of the path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - resistance
+     - current
+     - drop
+   * - TopMetal1 strap, between crossings 400 um apart
+     - 0.021 ohm/sq over 2.2 um, 9.5 mohm/um
+     - 1.15 uA/um
+     - 0.22 mV (r j L^2 / 8)
+   * - TopMetal1 strap, end beyond the last crossing, up to 400 um
+     - 9.5 mohm/um
+     - 1.15 uA/um
+     - up to 0.88 mV (r j L^2 / 2)
+   * - TopMetal1 strap fed at one end only (one crossing per strap)
+     - 9.5 mohm/um
+     - 1.15 uA/um
+     - 10.2 mV
+   * - Metal1 rail between two straps of its net, 75.6 um
+     - 0.135 ohm/sq over 0.44 um, 0.31 ohm/um
+     - 0.12 uA/um mean, 0.48 uA/um densest
+     - 0.03 mV, 0.1 mV
+   * - via stack from rail to strap, Via1 to Via4 with 5 cuts each and
+       TopVia1 with 2
+     - 4 x 20 / 5 + 4 / 2 = 18 ohm
+     - 9 uA mean, 36 uA densest
+     - 0.17 mV, 0.65 mV
+
+The drop is set by the via stacks and the local current, not by the straps.
+The estimate agrees with the analyses (run 007). The sign-off feeds the
+whole length of every strap and reads 1.72 mV (0.14%). Fed at crossings
+every 400 um the drop is 2.42 mV (0.20%), and the difference of 0.7 mV is the
+strap's part. With one crossing per strap it is 11.67 mV (0.97%). The
+measured peaks of rail and via current lie two to four times above the
+estimate, around clock buffers among dense flops. The worst rail segment
+carries 65 uA where it meets a strap in the Y channel, on a stretch of rail
+that also feeds a 16-drive clock buffer, and the worst stack carries 79 uA
+near the X channel's mouth.
+
+Current density stays far below the kit's DC limits. A strap carries at most
+about 1 mA towards a crossing, 0.45 mA/um against 15 mA/um. The densest rail
+carries 18 uA on each side of a stack, 0.04 mA/um against 1 mA/um, and 7 uA
+passes each Via1 cut against 0.4 mA. The worst measured figures are 15% of
+the limit on Metal1, 4% on Via1 to Via4 and 2.5% on TopMetal1.
+
+Neither drop nor current sets the strap's size. Current would allow a strap
+of 0.1 um, and the drop budget a strap of the minimum width, 1.64 um. The width of 2.2 um makes
+each crossing with the SoC 2.2 um square, which holds one TopVia2 cut with
+its enclosure (0.9 + 2 x 0.5 = 1.9 um). That cut has 2.2 ohm and passes
+about 0.5 mA at a 400 um pitch, so it adds about 1 mV, which the analyses
+do not model. The pitch is set by the line macros. Their Metal4 bars reach
+the supply only where a strap crosses them, and at 75.6 um each 191 um
+strip gets two or three straps of each net. Twice the pitch would still meet
+the limit, with about four times the rail drop and twice the stack current.
+
+The core needs no Metal5. At the SoC's crossings the block uses 0.20% of the
+3%. A Metal5 mesh would mainly spread current between straps, which saves
+at most the strap's part of 0.7 mV, and the via stacks from the rails would
+remain. It would cost routing on a layer that carries 21% of the routed
+signal wire (0.42 of 2.03 m). Stripes of 2.0 um for each net every 75.6 um
+would take about 13 of every 180 Metal5 tracks (7%), with more via stacks
+through Metal2 to Metal4 wherever a stripe meets a rail.
 
 Size
 ----
