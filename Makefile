@@ -59,8 +59,12 @@ include tools/tools.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/integration.mk
 include scripts/xcheck.mk
 include scripts/analysis.mk
+include scripts/scan_enable.mk
+include scripts/clock_window.mk
+include scripts/picture_units.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
@@ -292,9 +296,13 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \
 	$(MAKE) xcheck xcheck-bad || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-window clock-window-bad || status=1; \
+	$(MAKE) scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
-	$(MAKE) handoff handoff-check-bad model-port-slack picture-routed || status=1; \
+	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
+	$(MAKE) integration-trial integration-trial-bad || status=1; \
+	$(MAKE) picture-routed picture-units || status=1; \
 	exit $$status
 
 clean-flow:
