@@ -280,10 +280,11 @@ ci:
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks:
 # the targets that the command does not measure, the scan shift through every
-# chain, the four-state reset check, the register file's gating and read path,
-# the supply at the SoC's crossings with its current density, and the hand-off
-# views, each with its bad input. Every step
-# runs, and the target fails if any of them does.
+# chain, the four-state reset check, the skew that the clock crossings
+# tolerate, the scan-enable tree in shift, the register file's gating and read
+# path, the supply at the SoC's crossings with its current density, the
+# hand-off views and the integration trial of the abstract, each with its bad
+# input. Every step runs, and the target fails if any of them does.
 SIGNOFF_DIR ?= build/signoff
 # --record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
