@@ -50,7 +50,7 @@ On the layout side:
   a reference pin, so the window counted twice on every register-bus port and
   cost those ports 200 ps of hold. It is now uncertainty between the two
   clocks, so it falls on the crossings alone. The register-bus output that
-  was the worst hold endpoint at 26 ps (run 005) now has 264 ps.
+  was the worst hold endpoint at 25 ps (run 005) now has 264 ps.
 * 300 pF of decap is placed before detailed routing: around the 23 clock
   buffers with 256 or more registers below them, along every SRAM pin edge,
   and the rest by static drop.
