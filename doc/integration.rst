@@ -20,8 +20,71 @@ on every crossing and on no path that starts and ends on one clock, the
 register-bus ports included. The two clock trees inside the block are
 balanced to each other.
 
+The crossings tolerate more skew at the pins than the 100 ps required. With
+the window taken out of the uncertainty, each crossing's worst slack gives
+the skew that it tolerates, and hold bounds both directions at every corner
+(``make clock-window``, run 008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``clk_axil`` later than ``clk_core``
+     - ``clk_axil`` earlier than ``clk_core``
+   * - slow
+     - 529 ps
+     - 785 ps
+   * - typical
+     - 345 ps
+     - 443 ps
+   * - fast
+     - 214 ps
+     - 267 ps
+
+A late ``clk_axil`` is bound by the frame counter into the register read
+data (``u_frame_ctrl.frame_count[14]`` to ``u_regbank.read_data[14]``), and
+an early one by the table write data into the noise table
+(``u_regbank.table_write_data[13]`` to
+``u_noise_table.g_entry[0].g_stored.entry[13]``). The check moves one clock
+by the tolerated skew and confirms that the bounding path then has no slack
+left, and it fails where a corner tolerates less than 100 ps.
+
 In scan shift both clock pins carry the same 25 MHz tester clock, edge
-aligned, with ``scan_en`` and ``test_mode`` high.
+aligned, with ``test_mode`` high and ``scan_en`` high while the chains
+shift. The block's shift constraints hold ``scan_en`` high, so the sign-off
+does not time its tree. ``make scan-enable-timing`` frees it with the
+tester's budget (10 ns at most, 0 ns at least, after the clock at the
+registers' mean arrival) and times it to all 4,999 scan enable pins (4,919
+scan flops and 80 clock gates) at each corner (run 008):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup slack (ns)
+     - hold slack (ns)
+     - delay from the pin (ns)
+     - worst transition (ns)
+   * - slow
+     - 20.596
+     - 1.083
+     - 0.887 to 7.638
+     - 0.808
+   * - typical
+     - 23.952
+     - 0.578
+     - 0.497 to 4.506
+     - 0.473
+   * - fast
+     - 25.772
+     - 0.320
+     - 0.299 to 2.817
+     - 0.275
+
+The tree is deep (7.6 ns at slow), because the timing repair rebuilt the
+constant net with small buffers, but it leaves more than 20 ns of the shift
+period. The SoC changes ``scan_en`` between shift and capture within the
+same budget as the other test inputs.
 
 Resets
 ------
@@ -42,6 +105,74 @@ two ``clk_core`` edges and the register bus two ``clk_axil`` edges before they
 accept transfers, and the bus also waits for the core to leave reset.
 ``test_mode`` bypasses every synchronizer. The port-level rules are in
 *Parrotlet-HDR interface*, Resets.
+
+The reset pins need no timing relation to either clock, because both edges
+pass two-flop synchronizers. The timing models therefore have no arcs on
+them, and the SoC constrains them as asynchronous inputs. The SoC must
+guarantee at each pin:
+
+* that it is driven from a flop or from the reset controller, with no
+  glitch, because any low pulse clears the synchronizers at once;
+* the low time given above, at least three rising edges of its own clock.
+
+Inside the block the pin reaches its synchronizers within one core period
+(8.333 ns, clock latency aside), and the outputs behind it change without a
+clock edge when the pin falls. ``pix_in_tready``, ``state_in_tready``,
+``state_out_tvalid`` and the bus handshakes fall, and ``state_out_tdata``,
+``tuser`` and ``tlast`` clear. The delays from the pin, from the hand-off
+check's read-back (``make handoff``, run 008), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``rst_core_n``
+     - its five synchronizer inputs
+     - 0.339 to 0.687
+     - 0.210 to 0.423
+     - 0.139 to 0.273
+   * - ``rst_core_n``
+     - ``awready``, ``wready``, ``arready``
+     - 1.328 to 1.713
+     - 0.812 to 1.032
+     - 0.520 to 0.654
+   * - ``rst_core_n``
+     - ``pix_in_tready``
+     - 2.225 to 2.466
+     - 1.340 to 1.486
+     - 0.856 to 0.948
+   * - ``rst_core_n``
+     - ``state_in_tready``
+     - 2.851 to 3.158
+     - 1.752 to 1.941
+     - 1.138 to 1.261
+   * - ``rst_core_n``
+     - ``state_out_*`` (75 pins)
+     - 3.216 to 5.536
+     - 2.016 to 3.483
+     - 1.329 to 2.307
+   * - ``rst_axil_n``
+     - its three synchronizer inputs
+     - 0.208 to 0.251
+     - 0.127 to 0.158
+     - 0.085 to 0.103
+   * - ``rst_axil_n``
+     - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
+     - 1.204 to 1.652
+     - 0.729 to 0.996
+     - 0.466 to 0.633
+
+Logic in the SoC that samples these outputs must be held in reset over the
+same time, or treat their fall at reset assertion as asynchronous. An SoC
+that asserts a reset from a flop of the receiving clock and times the fall
+adds these delays to its own path (the slow maximum for setup, the fast
+minimum for hold). In scan shift ``test_mode`` bypasses the synchronizers,
+and the reset pins are timed like every other input (Scan shift port
+budgets, below).
 
 Software sequence
 -----------------
@@ -88,11 +219,17 @@ pitch of 400 um or less, each crossing at least 2.2 um square. The SoC's own
 grid drop adds to the block's, so the SoC's budget for its grid must leave the
 block its share of the 3%.
 
+A crossing on a strap 2.2 um wide holds one TopVia2 cut with its enclosure.
+At a pitch of 400 um each crossing passes about 0.5 mA, so the cut's 2.2 ohm
+adds about 1 mV, which the analysis below does not include. A TopMetal2
+strap 3.9 um wide or more fits two cuts along the block's strap and halves
+it.
+
 The sign-off analysis applies the supply along the whole length of each
 TopMetal1 strap, so it does not see the crossings. We therefore analysed the
 routed grid again with the supply applied only at crossings, at the sign-off's
 power per instance (54.46 mW), for several pitches and four offsets of each,
-and took the worst offset (``make ir-crossings``, run 007):
+and took the worst offset (``make ir-crossings``, runs 007 and 008):
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +266,40 @@ are checked, with no temperature or RMS limit.
 
 Signals use Metal1 to Metal5 only, so the SoC may route over the block on
 TopMetal2 alone.
+
+Metal fill
+----------
+
+The block's GDS carries no fill and no no-fill marks on any layer. The SoC
+fills over the block on its merged GDS, after its own routing, with the kit's
+fill scripts: Activ and GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2.
+Those scripts keep their own distance from every drawn shape (at least
+0.42 um on Metal1 to Metal5 and 3.05 um on the top metals), so the block
+needs no further keep-out on its logic and routing.
+
+The seven SRAMs are the exception. The kit's SRAM layouts carry no fill, and
+nothing in the kit shows that their timing views hold with fill inside them,
+so the SoC keeps Activ, GatPoly and Metal1 to Metal4 fill out of their
+outlines, the layers that the SRAMs draw on. With the block's origin at its
+south-west corner, the outlines are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - x (um)
+     - y (um)
+   * - six line-window SRAMs, each 191.34 um wide
+     - from 82.08, 423.36, 634.56, 975.84, 1,187.04 and 1,528.32
+     - 589.68 to 1,374.16
+   * - level memory
+     - 1,792.80 to 2,209.44
+     - 1,183.14 to 1,374.48
+
+Fill adds capacitance that the hand-off SPEF does not hold. The slow and
+fast SPEF scale every capacitance by 1.12 and 0.88, which is the only
+allowance for it, so the SoC extracts the block again with its fill and
+times it at the top.
 
 Pins
 ----
@@ -180,7 +351,8 @@ and then checks them.
      -
    * - ``parrotlet_hdr.lef``
      - abstract with the signal pins, the VDD and VSS straps as supply pins on
-       TopMetal1, and obstructions on Metal1 to TopMetal1 over the whole die
+       TopMetal1, and obstructions on Metal1 to TopMetal1 that leave each
+       signal pin a corridor to the die edge and each strap uncovered
      -
    * - ``parrotlet_hdr.v``
      - routed netlist without fill and antenna cells
@@ -209,12 +381,72 @@ and then checks them.
        signal pin
      -
 
+The abstract blocks Metal1 to TopMetal1 over the die except where the SoC
+must reach the block. Each signal pin keeps a corridor on its own layer,
+as wide as the pin plus the layer's minimum spacing on each side, from the
+die edge to the pin's inner end plus that spacing (0.62 by 1.21 um for the
+Metal2 and Metal3 pins). Each TopMetal1 strap is left uncovered with the
+layer's spacing on both sides, so the SoC can drop TopVia2 onto it
+anywhere along its length. The obstructions are written as 502 rectangles.
+The hand-off step stops if metal of another net lies in a corridor.
+
+The integration trial (``make integration-trial``) checks the abstract as
+the SoC will use it. A top 80.64 um larger than the block on every side
+holds the LEF alone as a placed macro, with one top port per signal pin on
+the same edge and layer. The SoC's grid is modelled as horizontal VDD and
+VSS straps on TopMetal2, 2.2 um wide, alternating every 200 um, so each net
+crosses the block's straps every 400 um. The router then connects all 314
+signal nets on Metal2 to Metal5. The trial passes when every net joins its
+top pin to its block pin, no wire or via comes within the layer's spacing
+of an obstruction, the design rule check finds nothing, and a TopVia2 sits
+at every crossing of a TopMetal2 strap with a block strap of the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - nets connected
+     - pins under obstructions
+     - router violations
+     - crossings placed
+   * - release 1.0 (run 007)
+     - 314 of 314
+     - 314 (180 on Metal2, 134 on Metal3)
+     - 0
+     - 0 of 205, all 205 under the TopMetal1 obstruction
+   * - release 1.1 (run 008)
+     - 314 of 314
+     - 0
+     - 0
+     - 205 of 205 (118 VDD, 87 VSS)
+
+The router and the grid generator we use both enter a pin through an
+obstruction of its own macro without reporting a violation, so the trial
+holds the top's wires and vias against the abstract's obstructions itself.
+An SoC router that obeys obstructions could not have reached any pin of the
+release 1.0 abstract. The trial's bad input covers one south pin with an
+extra Metal2 obstruction and must fail on that pin
+(``make integration-trial-bad``).
+
+The trial does not check the SoC's real pin placement, its routing
+congestion near the block or the spacing of the SoC's wires to the block's
+own metal beyond the abstract. Only one offset of the TopMetal2 straps was
+tried.
+
 We write each timing model in a session that loads only its own corner's
 libraries and parasitics. With all three corners loaded, the fast model took
 the slow corner's minimum period. The models are written without input
 drivers, so that no arc includes the driver of a clock pin. Every arc counts
 from a clock pin of the block and includes the insertion delay of the clock
-tree.
+tree. Every clock-to-output arc comes twice, once with the early delays, so
+the SoC's timer takes the early one for hold.
+
+The reset pins are left out of the models. The block bounds each of them by
+one core period without clock latency, and an arc from the clock pin would
+add the tree's insertion to that bound. Such arcs made the models 0.71 ns
+(fast) to 1.58 ns (slow) optimistic at the reset pins, so the models are
+written with a false path from the pins instead, and the SoC gets their
+delays in *Resets* above.
 
 The extraction rules have one nominal model. The typical SPEF is that
 extraction, and the slow and fast files scale every capacitance by 1.12 and
@@ -234,13 +466,17 @@ and reports the worst setup and hold slack. A loaded net without parasitics
 fails it. It also holds the LEF, the timing models, the pin order and the
 netlist to the RTL's ports, the die and the pin plan above. The clock-to-output
 of every output and the minimum period of each clock must fall from the slow
-model to the typical one and again to the fast one. Finally the slow timing
-model is timed in a top of its own at the block's port budgets, and its slack
-through every port may lie at most 10 ps above the flat read-back's
-(optimistic) or 25 ps below it (pessimistic). The model is at most 10.0 ps
-pessimistic (``axil_awaddr[8]`` and ``[10]``) and 4 ps optimistic. Its bad
-inputs (a pin order with two south pins swapped, and a model 6 ns optimistic
-at one output) fail it (``make handoff-check-bad``).
+model to the typical one and again to the fast one, and no model may have an
+arc on a reset pin. Finally each corner's model is timed in a top of its own
+at the block's port budgets, and its setup and hold slack through every port
+may lie at most 10 ps above the flat read-back's at the same corner
+(optimistic) or 25 ps below it (pessimistic). Over the 1,632 port checks the
+models are at most 4.3 ps optimistic (setup, slow, ``state_in_tdata[12]``)
+and 12.4 ps pessimistic (hold, slow, ``pix_in_tdata[18]``). Four bad inputs
+fail the check (``make handoff-check-bad``): a pin order with two south pins
+swapped, a slow model 6 ns optimistic in setup at one output, a fast model
+optimistic in hold at ``pix_in_tdata[3]`` and a fast model with a setup arc
+on ``rst_core_n``.
 
 .. list-table::
    :header-rows: 1
@@ -250,13 +486,13 @@ at one output) fail it (``make handoff-check-bad``).
    * - GDS
      - the sign-off's DRC and LVS on the same file (the SRAMs as black boxes)
    * - LEF
-     - size equal to the die, 314 signal pins in the pin plan, supply straps
-       and obstructions
+     - size equal to the die, 314 signal pins in the pin plan, supply straps,
+       obstructions clear of every pin; the integration trial
    * - netlist
      - ports equal to the RTL's; read back with every SPEF and SDC
    * - Liberty, three corners
-     - pins equal to the RTL's, arcs falling from slow to fast, slow model
-       against flat timing
+     - pins equal to the RTL's, arcs falling from slow to fast, no arc on the
+       reset pins, setup and hold through every port against flat timing
    * - SPEF, three corners
      - every loaded net annotated in the read-back
    * - SDC, two modes
@@ -264,53 +500,259 @@ at one output) fail it (``make handoff-check-bad``).
    * - pin order
      - equal to the LEF and to the hub's order
 
-The setup slack through each port group at the slow corner, from the timing
-model and from the sign-off at the same budgets (``make model-port-slack``,
-run 007), differs by at most 7 ps:
+The worst slack through each port group, from the sign-off and from the
+timing model of the same corner at the same budgets (``make
+model-port-slack``, run 008), differs by at most 5 ps in setup and in hold.
+Each cell gives the sign-off's figure, then the model's, in ns:
+
+.. list-table:: Setup
+   :header-rows: 1
+
+   * - group
+     - direction
+     - slow
+     - typical
+     - fast
+   * - pixels in
+     - input
+     - 1.763, 1.766
+     - 2.796, 2.800
+     - 3.375, 3.377
+   * - pixels in
+     - output
+     - 2.945, 2.941
+     - 3.474, 3.470
+     - 3.773, 3.771
+   * - state in
+     - input
+     - 1.824, 1.828
+     - 2.975, 2.979
+     - 3.643, 3.645
+   * - state in
+     - output
+     - 3.773, 3.768
+     - 4.190, 4.186
+     - 4.423, 4.420
+   * - state out
+     - input
+     - 1.751, 1.754
+     - 2.925, 2.928
+     - 3.581, 3.584
+   * - state out
+     - output
+     - 3.879, 3.874
+     - 4.245, 4.240
+     - 4.448, 4.444
+   * - register bus
+     - input
+     - 3.772, 3.773
+     - 5.419, 5.418
+     - 6.347, 6.346
+   * - register bus
+     - output
+     - 6.129, 6.128
+     - 6.802, 6.803
+     - 7.188, 7.188
+   * - scan
+     - input
+     - 3.250, 3.251
+     - 3.689, 3.690
+     - 3.953, 3.954
+   * - scan
+     - output
+     - 3.152, 3.151
+     - 3.793, 3.791
+     - 4.133, 4.132
+
+.. list-table:: Hold
+   :header-rows: 1
+
+   * - group
+     - direction
+     - slow
+     - typical
+     - fast
+   * - pixels in
+     - input
+     - 0.499, 0.495
+     - 0.230, 0.227
+     - 0.090, 0.087
+   * - pixels in
+     - output
+     - 1.116, 1.119
+     - 0.663, 0.667
+     - 0.425, 0.427
+   * - state in
+     - input
+     - 0.400, 0.396
+     - 0.235, 0.232
+     - 0.135, 0.132
+   * - state in
+     - output
+     - 0.800, 0.803
+     - 0.440, 0.444
+     - 0.253, 0.256
+   * - state out
+     - input
+     - 0.508, 0.503
+     - 0.297, 0.293
+     - 0.170, 0.168
+   * - state out
+     - output
+     - 0.504, 0.508
+     - 0.289, 0.293
+     - 0.166, 0.168
+   * - register bus
+     - input
+     - 0.370, 0.369
+     - 0.204, 0.203
+     - 0.102, 0.101
+   * - register bus
+     - output
+     - 0.686, 0.688
+     - 0.396, 0.397
+     - 0.242, 0.242
+   * - scan
+     - input
+     - 0.373, 0.369
+     - 0.197, 0.193
+     - 0.101, 0.098
+   * - scan
+     - output
+     - 0.683, 0.687
+     - 0.386, 0.390
+     - 0.224, 0.226
+
+The sign-off's table names an input port only where it starts the worst
+path to some endpoint, so an input group's sign-off figure covers only those
+ports (in setup 5 or 6 of the 53 register-bus inputs, in hold 30 or 31 of
+them and 49 to 71 of the 75 state inputs); every output is covered.
+
+Scan shift port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The models cover the mode ``func``. For scan shift the SoC gets the budgets
+that the block meets instead of a fourth set of models. Every shift budget
+is the same 10 ns each way on the 40 ns tester period, so what the SoC needs
+is how far each port group lets it move from those budgets, and the flat
+read-back already times mode shift at every corner. A shift model would add
+three Liberty files of the same cell that the SoC must swap by mode, and a
+second model comparison to keep in step, for no figure that the table
+lacks.
+
+``make shift-port-budgets`` prints the table that ``make handoff`` writes.
+The allowed delays are the budget plus the worst setup slack over the three
+corners, and the budget less the worst hold slack, and an SoC input or
+output delay between them is met at every corner. Each slack is the worse
+of the read-back of the views and the sign-off's timing of the same corner
+in mode ``shift``. The read-back counts the budgets from one reference
+register for all three corners, while the sign-off picks its own at each
+corner, and on the release database the read-back alone was up to 28 ps
+optimistic (setup of the outputs at slow). Its worst hold, the removal check of
+``rst_axil_n`` at fast, read 43 ps against the sign-off's 23 ps. A figure
+that the sign-off set is marked (s). The sign-off names an input only where
+it starts the worst path to some endpoint, so a group that it names
+nowhere, or a corner whose sign-off timing is missing, keeps the
+read-back's figure and is marked (n). In run 008 every group has a sign-off
+figure at every corner.
 
 .. list-table::
    :header-rows: 1
 
    * - group
      - direction
-     - sign-off (ns)
-     - model (ns)
+     - budget max, min (ns)
+     - setup slack slow, typ, fast (ns)
+     - hold slack slow, typ, fast (ns)
+     - allowed max, min (ns)
    * - pixels in
-     - input, output
-     - 1.763, 2.945
-     - 1.766, 2.941
+     - input
+     - 10.0, 0.0
+     - 26.199, 27.240, 27.820
+     - 0.501 (s), 0.231 (s), 0.091 (s)
+     - 36.199, -0.091
+   * - pixels in
+     - output
+     - 10.0, 0.0
+     - 27.414 (s), 27.942 (s), 28.241 (s)
+     - 1.088, 0.642, 0.405
+     - 37.414, -0.405
    * - state in
-     - input, output
-     - 1.824, 3.773
-     - 1.828, 3.768
+     - input
+     - 10.0, 0.0
+     - 25.810, 26.969, 27.638
+     - 0.402 (s), 0.236 (s), 0.136 (s)
+     - 35.810, -0.136
+   * - state in
+     - output
+     - 10.0, 0.0
+     - 27.792 (s), 28.208 (s), 28.440 (s)
+     - 0.772, 0.419, 0.233
+     - 37.792, -0.233
    * - state out
-     - input, output
-     - 1.751, 3.879
-     - 1.754, 3.874
+     - input
+     - 10.0, 0.0
+     - 25.737, 26.918, 27.576
+     - 0.510 (s), 0.298 (s), 0.171 (s)
+     - 35.737, -0.171
+   * - state out
+     - output
+     - 10.0, 0.0
+     - 27.899 (s), 28.262 (s), 28.465 (s)
+     - 0.476, 0.268, 0.146
+     - 37.899, -0.146
    * - register bus
-     - input, output
-     - 3.772, 6.129
-     - 3.773, 6.128
+     - input
+     - 10.0, 0.0
+     - 24.746, 26.350, 27.272
+     - 0.309 (s), 0.186 (s), 0.091 (s)
+     - 34.746, -0.091
+   * - register bus
+     - output
+     - 10.0, 0.0
+     - 17.111, 17.775, 18.159 (s)
+     - 0.722, 0.393, 0.233
+     - 27.111, -0.233
    * - scan
-     - input, output
-     - 3.250, 3.152
-     - 3.251, 3.151
+     - input
+     - 10.0, 0.0
+     - 27.281, 27.903, 28.226
+     - 0.376 (s), 0.198 (s), 0.101 (s)
+     - 37.281, -0.101
+   * - scan
+     - output
+     - 10.0, 0.0
+     - 27.272 (s), 27.911 (s), 28.251 (s)
+     - 0.655, 0.365, 0.204
+     - 37.272, -0.204
+   * - resets
+     - input
+     - 10.0, 0.0
+     - 17.111, 17.775, 18.159 (s)
+     - 0.176 (s), 0.087 (s), 0.023 (s)
+     - 27.111, -0.023
 
-The sign-off's table names an input port only where it starts the worst path
-to some endpoint, so an input group's sign-off figure covers only those ports
-(6 of 53 on the register bus); every output is covered.
+The budgets count from the clock pin of
+``u_frame_ctrl.first_stage[5]$_DFF_P_``, which ``clk_shift`` reaches 1.544
+to 1.706 ns after the block's clock pins at slow, 1.008 to 1.114 ns at
+typical and 0.708 to 0.783 ns at fast. Adding the late arrival to a maximum
+and the early arrival to a minimum moves a figure to the clock pins. The
+register-bus outputs and the resets share their setup slack, because in
+test mode the reset pins reach the register-bus handshakes through logic.
+``test_mode``, the protection bits, the unused write-data bits and the
+constant outputs are untimed in shift. ``scan_en`` is held high in the
+shift constraints, and its own timing is given under Clocks.
 
 What the views leave out:
 
 * The three SPEF files are one nominal extraction. Slow and fast scale every
   capacitance, coupling included, by 1.12 and 0.88, and no resistance is
   scaled. They hold no supply-net parasitics and nothing inside the SRAMs.
-* The timing models cover the mode ``func`` only; there is no model for scan
-  shift. 40 pins have no arcs: the clocks (period, pulse width and insertion
-  delay only), ``scan_en``, ``test_mode``, the protection bits, the unused
-  write-data bits and the constant outputs.
-* The reset pins have setup arcs only, and those count the clock tree's
-  insertion, which the block's own reset budget leaves out, so the model is
-  about 1.5 ns optimistic there.
+* The timing models cover the mode ``func`` only. Scan shift is given as the
+  table above. 42 pins have no arcs: the clocks (period, pulse width and
+  insertion delay only), ``scan_en``, ``test_mode``, the protection bits,
+  the unused write-data bits, the constant outputs and the two reset pins.
+* The reset pins' paths to the synchronizers and the asynchronous fall of
+  the outputs at reset are given as delays in *Resets*, not as arcs.
 * Paths inside the block appear only as each clock's minimum period. The
   models carry no power.
