@@ -5,7 +5,9 @@ The plan was read against the requirements. Each finding below was shown
 with a concrete failing case. The plan and this specification already carry
 the fixes. A second reading of the plan gave the findings R1 to R5, and a
 reading of the signed-off design (RTL, documents and bench) gave R6 to R9,
-which changed the RTL after freeze.
+which changed the RTL after freeze. A reading of the release 1.0 hand-off
+views, constraints and records gave I1 to I6, which changed no RTL and no
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,67 @@ which changed the RTL after freeze.
        setting that it may legally load, and the bench compares every frame
        exactly with the one that the port timing requires.
      - bench run ``registers``
+   * - I1
+     - The LEF abstract blocked Metal1 to TopMetal1 over the whole die, so
+       its obstructions covered all 314 signal pins and the TopMetal1 supply
+       straps. A router that obeys them reaches no pin, and no TopVia2 can be
+       dropped onto a strap.
+     - high
+     - Each signal pin keeps a corridor on its own layer to the die edge and
+       each strap is left uncovered, both with the layer's spacing. The rest
+       of each layer stays blocked.
+     - ``make integration-trial`` (a top with the abstract alone, a
+       TopMetal2 grid at 400 um, every pin routed and held against the
+       obstructions) and its bad input, a pin under an obstruction; the
+       release 1.0 abstract fails it on every pin and crossing
+   * - I2
+     - Only the slow model's setup was compared with flat timing, although
+       the SoC times hold with the fast model. The reset pins' arcs counted
+       the clock tree, which the block's reset bound leaves out, and were up
+       to 1.58 ns optimistic. Scan shift had no port timing for the SoC.
+     - high
+     - Every corner's model is held to flat timing through every port in
+       setup and hold, with the same bounds. The reset pins are left out of
+       the models and their delays given in the integration notes. Scan shift
+       is a table of budgets, each figure the worse of the read-back and the
+       sign-off.
+     - ``make handoff`` and ``handoff-check-bad`` (a model optimistic in
+       hold, a model with a reset arc), ``make model-port-slack``, ``make
+       shift-port-budgets`` and its bad input
+   * - I3
+     - The integration notes required the two clock pins within 100 ps, but
+       gave no figure for what the crossings tolerate, and the SoC cannot
+       read it from the views.
+     - medium
+     - The notes give the tolerated skew each way at every corner and the
+       paths that bound it.
+     - ``make clock-window`` and its bad input
+   * - I4
+     - The plan placed each lane under its own SRAM pair, while the placer
+       split each lane into a western front half and an eastern back half.
+       The power grid was taken as given.
+     - medium
+     - Guides that fenced each lane under its pair cost 2.6 ns of setup at
+       placement, so the flow keeps no guides and the plan describes the
+       floorplan as built, with a picture of the placed units. The plan
+       derives the straps and the core without Metal5 from the block's
+       current, the drop budget and the current-density limits.
+     - ``make picture-units``; guide trials at placement (run 008)
+   * - I5
+     - Both modes held ``scan_en`` constant, so its tree to every scan flop
+       and clock gate was never timed.
+     - medium
+     - The project's own check frees ``scan_en`` in shift with the tester's
+       budget and times every scan enable pin at each corner. Freeing it in
+       the sign-off's shift mode was tried and changed the layout, so it was
+       not taken.
+     - ``make scan-enable-timing`` and its bad input
+   * - I6
+     - The README credited the cell count of a project script to the
+       sign-off, the integration notes and a run record quoted figures that
+       their own tables contradict, and nothing said how the SoC fills metal
+       over the block.
+     - low
+     - Both cell counts with their sources, the figures corrected, and a
+       section on metal fill in the integration notes.
+     - reading of the README, notes and records

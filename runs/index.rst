@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 008
+     - Name the new checks in the comment over make signoff (9fed959)
+     - GDS, the whole sign-off under the release bars and every project check, the integration trial included, from a clean checkout, SIGNOFF PASS
+     - 1.147
+     - 0.000
+     - 0.023 (0.090 in func)
+     - 0
+     - 0
+     - 3.001
+     - release 1.1, layout of run 007
    * - 007
      - Bound the timing model's optimism at 10 ps and its pessimism at 25 ps (6f6bac4)
      - GDS, the whole sign-off under the release bars and every project check from a clean checkout, SIGNOFF PASS
