@@ -65,6 +65,7 @@ include scripts/analysis.mk
 include scripts/scan_enable.mk
 include scripts/clock_window.mk
 include scripts/picture_units.mk
+include scripts/picture_macro_supply.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
