@@ -575,8 +575,10 @@ its enclosure (0.9 + 2 x 0.5 = 1.9 um). That cut has 2.2 ohm and passes
 about 0.5 mA at a 400 um pitch, so it adds about 1 mV, which the analyses
 do not model. The pitch is set by the line macros. Their Metal4 bars reach
 the supply only where a strap crosses them, and at 75.6 um each 191 um
-strip gets two or three straps of each net. Twice the pitch would still meet
-the limit, with about four times the rail drop and twice the stack current.
+strip gets two or three straps of each net. The short ``VDD!`` bars at the
+pin edge are the exception, described below. Twice the pitch would still
+meet the limit, with about four times the rail drop and twice the stack
+current.
 
 The core needs no Metal5. At the SoC's crossings the block uses 0.20% of the
 3%. A Metal5 mesh would mainly spread current between straps, which saves
@@ -585,6 +587,53 @@ remain. It would cost routing on a layer that carries 21% of the routed
 signal wire (0.42 of 2.03 m). Stripes of 2.0 um for each net every 75.6 um
 would take about 13 of every 180 Metal5 tracks (7%), with more via stacks
 through Metal2 to Metal4 wherever a stripe meets a rail.
+
+Line-macro supply pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The line macro's ``VSS!`` bars and its ``VDDARRAY!`` bars span the strip,
+but most of its ``VDD!`` metal does not. ``VDD!`` has 68 Metal4 bars, 2.81 um
+wide at a pitch of 11.24 um. Four of them, in the middle of the macro, run
+across the whole strip. The other 64 feed the periphery and reach only
+38.8 um in from the pin edge, so they are joined by a via stack only where
+a VDD strap falls inside that band. At a pitch of 75.6 um per net this
+happens for three of the six macros. In X1, Z0 and Y1 the nearest VDD
+strap lies 0.39, 14.68 and 5.14 um outside the band, and 64 of the 68 bars
+(76.5% of the pin's metal) carry no via stack. The router's supply analysis
+warns about exactly these three pins.
+
+This is not an open. In the kit's layout of the macro, Metal3 buses run the
+full length of the periphery, and a trace from Metal1 to Metal4 finds all
+68 ``VDD!`` bars on one net. The LEF also gives them as ports of one pin.
+The periphery current of these three macros therefore reaches the four
+central bars through the macro's own metal, over at most 381 um. Along the
+macro, the ``VDD!`` metal below Metal4 (Metal1 to Metal3) has 9.9 mohm per
+um on average and 17.2 at most, from the technology LEF's sheet
+resistances. If the macro's whole current of 2.1 mA (2.55 mW at the
+typical corner in the sign-off's power analysis of run 008) were drawn
+evenly from ``VDD!``, half of it would flow each way and drop about 2 mV
+(r I L / 2) at the far end. This is an upper bound, because the array draws
+from ``VDDARRAY!``. No analysis includes it, since they take the unjoined
+bars as joined to the pin's nearest fed metal. It adds at most 0.17% to the
+0.20% at the SoC's crossings, against the 3%.
+
+We leave the grid as it is. A VDD strap over every band would tie the
+strap positions, or the macro positions, to the banks' orientation and
+change the frozen layout, and the drop does not ask for it. The grid stage
+also warns that it placed no via where the VDD strap at x = 614.88 um
+overlaps the east edge of X1 by 0.92 um. Every bar there gets its stacks
+from the other straps over the macro.
+
+.. figure:: images/line_macro_supply.png
+   :width: 100%
+
+   Supply bars of X1, Z0 and Y1 on the routed database of run 008 (release
+   1.1, the layout of run 007), drawn by ``make picture-macro-supply``. Each
+   macro stands rotated with its pin edge labelled. ``VDD!`` bars that carry
+   a via stack are green and those that carry none are red. The purple
+   outlines are the ``VDD!`` Metal3 inside the macro that joins them, blue
+   hatching marks the VDD straps and black the via stacks on VDD. The
+   ``VSS!`` and ``VDDARRAY!`` bars are grey.
 
 Size
 ----
