@@ -59,6 +59,7 @@ include tools/tools.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/release_views.mk
 include flow/integration.mk
 include scripts/xcheck.mk
 include scripts/analysis.mk
