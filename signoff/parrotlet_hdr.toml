@@ -79,3 +79,22 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 module = "hdr_gain_update"
 text = ["if (radiance_sum[19]) begin", "end else if (radiance_sum[18]) begin", "assign updated_variance = variance_difference[18]"]
 reason = "the update's clamps cannot act: with K at most 4095/4096 the new radiance lies between the prior and the sample, and the new variance between zero and the prior"
+
+# RELEASE VIEWS
+# make release-views commits these copies of the hand-off views, and the
+# build writes them again before each sign-off run.
+[[rebuilt]]
+committed = "views/parrotlet_hdr.lef"
+built = "build/flow/release_views/parrotlet_hdr.lef"
+
+[[rebuilt]]
+committed = "views/parrotlet_hdr_*.sdc"
+built = "build/flow/release_views/parrotlet_hdr_*.sdc"
+
+[[rebuilt]]
+committed = "views/parrotlet_hdr_pins.csv"
+built = "build/flow/release_views/parrotlet_hdr_pins.csv"
+
+[[rebuilt]]
+committed = "views/parrotlet_hdr_*.lib"
+built = "build/flow/release_views/parrotlet_hdr_*.lib"
