@@ -27,3 +27,7 @@ check_pnr_log = if grep -E '$(PNR_UNMATCHED)' $(1); then echo "$(1): constraints
 
 # The layout tool's tree builder trades skew for timing unless it is bounded.
 CTS_TOOL_OPTIONS := -max_skew 0.1
+
+# laypnr stamps this on the first line of every view it writes, with its name
+# and version. The release copies of the views carry a line of their own.
+VIEW_STAMP := generated-by:
