@@ -18,7 +18,7 @@ RELEASE_TEXT      := $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(HANDOFF_MODES:%=
 $(RELEASE_BUILT_DIR)/MANIFEST.tsv: $(HANDOFF_WORK_DIR)/views.done flow/release_views.py
 	rm -rf $(RELEASE_BUILT_DIR) && mkdir -p $(RELEASE_BUILT_DIR)
 	python3 flow/release_views.py --handoff $(HANDOFF_DIR) --views $(notdir $(HANDOFF_FILES)) \
-	  --text $(RELEASE_TEXT) --out $(RELEASE_BUILT_DIR)
+	  --text $(RELEASE_TEXT) --stamp '$(VIEW_STAMP)' --out $(RELEASE_BUILT_DIR)
 
 # Only views that passed the hand-off check are committed.
 release-views: $(RELEASE_BUILT_DIR)/MANIFEST.tsv $(HANDOFF_CHECK_DIR)/passed
