@@ -600,7 +600,9 @@ a VDD strap falls inside that band. At a pitch of 75.6 um per net this
 happens for three of the six macros. In X1, Z0 and Y1 the nearest VDD
 strap lies 0.39, 14.68 and 5.14 um outside the band, and 64 of the 68 bars
 (76.5% of the pin's metal) carry no via stack. The router's supply analysis
-warns about exactly these three pins.
+warns about exactly these three pins. ``make picture-macro-supply`` reports
+these figures and those below for every line macro and draws the picture
+that follows.
 
 This is not an open. In the kit's layout of the macro, Metal3 buses run the
 full length of the periphery, and a trace from Metal1 to Metal4 finds all
