@@ -59,6 +59,7 @@ include tools/tools.mk
 include flow/scan.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/release_views.mk
 include flow/integration.mk
 include scripts/xcheck.mk
 include scripts/analysis.mk
@@ -66,6 +67,7 @@ include scripts/scan_enable.mk
 include scripts/clock_window.mk
 include scripts/picture_units.mk
 include scripts/gating_audit.mk
+include scripts/picture_macro_supply.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
