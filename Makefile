@@ -62,6 +62,7 @@ include flow/handoff.mk
 include flow/integration.mk
 include scripts/xcheck.mk
 include scripts/analysis.mk
+include scripts/power.mk
 include scripts/scan_enable.mk
 include scripts/clock_window.mk
 include scripts/picture_units.mk
