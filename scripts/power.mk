@@ -5,7 +5,7 @@ power_default_goal := $(.DEFAULT_GOAL)
 ANALYSIS_DIR ?= $(FLOW_DIR)/analysis
 ROUTED_DEF   ?= $(FLOW_DIR)/final/final.def
 
-.PHONY: power-workload power-paced
+.PHONY: power-workload power-paced power-split power-split-bad
 
 # SIGN-OFF POWER OF EACH RUN
 # The sign-off's own power check on the routed design, with the activity of
@@ -23,5 +23,36 @@ $(POWER_RUN_DIR)/%/power/instances.tsv: $(ROUTED_DEF) $(POWER_CONFIG_workload) $
 	mkdir -p $(POWER_RUN_DIR)/$*
 	signoff run $(POWER_CONFIG_$*) -j $(THREADS) --only power --out $(POWER_RUN_DIR)/$*
 	test -s $@
+
+# POWER BY CLASS AND UNIT
+POWER_SPLIT_DIR := $(ANALYSIS_DIR)/power_split
+POWER_SPLIT      = python3 scripts/power_split.py --liberty $(SLOW_LIBERTY) --gate 'sg13g2_*lgcp*' \
+                   --line-macro '$(LINE_MACRO)*' --level-macro '$(LEVEL_MACRO)*'
+
+power-split: $(foreach run,$(POWER_RUNS),$(POWER_SPLIT_DIR)/$(run).rpt)
+
+$(POWER_SPLIT_DIR)/%.rpt: $(POWER_RUN_DIR)/%/power/instances.tsv $(ROUTED_DEF) scripts/power_split.py
+	mkdir -p $(POWER_SPLIT_DIR)
+	$(POWER_SPLIT) --table $< --def $(ROUTED_DEF) --signoff-report $(POWER_RUN_DIR)/$*/report.json \
+	  --title '$* run' --tsv $(POWER_SPLIT_DIR)/$*.tsv --instances $(POWER_SPLIT_DIR)/$*_instances.tsv \
+	  > $@; status=$$?; cat $@; exit $$status
+
+# The split must stop on a flop outside every unit it knows and on a power
+# that is not a number.
+POWER_SPLIT_BAD_DIR := $(POWER_SPLIT_DIR)_bad
+POWER_TABLE_BAD_SRC := $(POWER_RUN_DIR)/workload/power/instances.tsv
+
+power-split-bad: $(POWER_TABLE_BAD_SRC) $(ROUTED_DEF)
+	rm -rf $(POWER_SPLIT_BAD_DIR) && mkdir -p $(POWER_SPLIT_BAD_DIR)
+	sed -f tests/cases/power_split_unknown.sed $(POWER_TABLE_BAD_SRC) > $(POWER_SPLIT_BAD_DIR)/unknown.tsv
+	sed -f tests/cases/power_split_unknown.sed $(ROUTED_DEF) > $(POWER_SPLIT_BAD_DIR)/unknown.def
+	! $(POWER_SPLIT) --table $(POWER_SPLIT_BAD_DIR)/unknown.tsv --def $(POWER_SPLIT_BAD_DIR)/unknown.def \
+	  > $(POWER_SPLIT_BAD_DIR)/unknown.rpt
+	cat $(POWER_SPLIT_BAD_DIR)/unknown.rpt
+	grep -q '^POWER SPLIT FAIL: instance u_debug.pix_marker_error.* lies in no known unit' $(POWER_SPLIT_BAD_DIR)/unknown.rpt
+	sed -f tests/cases/power_split_garbled.sed $(POWER_TABLE_BAD_SRC) > $(POWER_SPLIT_BAD_DIR)/garbled.tsv
+	! $(POWER_SPLIT) --table $(POWER_SPLIT_BAD_DIR)/garbled.tsv --def $(ROUTED_DEF) > $(POWER_SPLIT_BAD_DIR)/garbled.rpt
+	cat $(POWER_SPLIT_BAD_DIR)/garbled.rpt
+	grep -q '^POWER SPLIT FAIL: .*garbled.tsv:[0-9]*: a power that is not a number' $(POWER_SPLIT_BAD_DIR)/garbled.rpt
 
 .DEFAULT_GOAL := $(power_default_goal)
