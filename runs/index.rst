@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 009
+     - Split the sign-off's power by cell class and by unit of the design (9a838af)
+     - power of the release 1.1 layout at the workload and paced runs, split by class and unit; no layout change
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3.001
+     - power baseline: 54.46 mW workload, 45.82 mW paced
    * - 008
      - Name the new checks in the comment over make signoff (9fed959)
      - GDS, the whole sign-off under the release bars and every project check, the integration trial included, from a clean checkout, SIGNOFF PASS
