@@ -22,7 +22,7 @@ over make signoff*). `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of that commit gave SIGNOFF PASS under the release bars, and every
 project check passed, the integration trial included (run 008, *Run 008:
 release 1.1*, in `runs/`). Later commits change only the README, the
-documents and the run records. Since 1.0:
+documents and the run records, and add the power split of run 009. Since 1.0:
 
 - The LEF abstract leaves each signal pin a corridor and each supply strap
   uncovered, and an integration trial routes all 314 pins of a top that
@@ -65,7 +65,7 @@ listed under Status.
 | static IR drop | within 3% per rail | 0.14% (1.72 mV) fed along the straps; 0.20% with the supply at TopMetal2 crossings every 400 um | sign-off; `make ir-crossings` |
 | current density | the kit's DC limits | worst 15% of the limit (Metal1) | `make current-density` |
 | decap | near clock roots, SRAM edges and lanes | 300 pF, 9,126 cells, 108,488 um2, placed before detailed routing | flow, detailed-route stage |
-| power | reported | 54.46 mW at the workload; 45.82 mW at sensor rate (paced run, run 009), with its split by class and unit in *Run 009* | sign-off; `make power-paced`, `make power-split` |
+| power | reported | 54.46 mW at the workload, 45.82 mW at sensor rate (paced run); split by class and unit in run 009 | sign-off; `make power-paced`, `make power-split` |
 | DRC, LVS, antennas | clean | clean (kit SRAMs as black boxes) | sign-off |
 | coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps; 29 of 30 and 20 of 20 mutants caught | sign-off |
 | hand-off views | every view, read back | GDS, LEF, Liberty and SPEF for slow, typical and fast, netlist, SDC of both modes and the pin order; each corner's model within 5 ps of the sign-off's worst port slack in every group, setup and hold, and at most 4.3 ps optimistic against flat timing at any port; no arcs on the reset pins; scan shift as a table of port budgets | `make handoff`, `make model-port-slack`, `make shift-port-budgets` |
