@@ -3,7 +3,7 @@
 gating_audit_default_goal := $(.DEFAULT_GOAL)
 
 GATING_AUDIT_DIR     := build/gating_audit
-GATING_AUDIT_BAD_DIR := $(GATING_AUDIT_DIR)/arriving_open
+GATING_AUDIT_BAD_DIR := $(GATING_AUDIT_DIR)/bad
 GATING_AUDIT_RUNS    ?= workload paced back_to_back stalls_1 stalls_2 sizes extremes \
                         registers reset_axil test_mode markers reset_core
 
@@ -27,15 +27,19 @@ gating-audit-measure:
 	$(GATING_AUDIT_CHECK) --out $(GATING_AUDIT_DIR)/measure --rtl $(RTL_FILES) --runs $(GATING_AUDIT_RUNS) --measure
 
 # The check must fail on a copy of the RTL whose arriving-pair gate is held
-# open on every advancing edge, and name that gate.
+# open on every advancing edge and whose table write pair also loads on every
+# other bus write, and name both gates. Neither changes what the bench sees.
 gating-audit-bad:
 	rm -rf $(GATING_AUDIT_BAD_DIR) && mkdir -p $(GATING_AUDIT_BAD_DIR)/rtl
 	cp $(RTL_FILES) $(GATING_AUDIT_BAD_DIR)/rtl/
 	sed -f tests/cases/gating_arriving_open.sed rtl/hdr_line_window.sv > $(GATING_AUDIT_BAD_DIR)/rtl/hdr_line_window.sv
+	sed -f tests/cases/gating_table_pair_open.sed rtl/hdr_regbank.sv > $(GATING_AUDIT_BAD_DIR)/rtl/hdr_regbank.sv
 	! cmp -s rtl/hdr_line_window.sv $(GATING_AUDIT_BAD_DIR)/rtl/hdr_line_window.sv
+	! cmp -s rtl/hdr_regbank.sv $(GATING_AUDIT_BAD_DIR)/rtl/hdr_regbank.sv
 	! $(GATING_AUDIT_CHECK) --out $(GATING_AUDIT_BAD_DIR)/check --rtl $(addprefix $(GATING_AUDIT_BAD_DIR)/rtl/,$(notdir $(RTL_FILES))) \
 	  --runs workload > $(GATING_AUDIT_BAD_DIR)/result.log 2>&1
 	grep "^FAIL" $(GATING_AUDIT_BAD_DIR)/result.log
 	grep -q "^FAIL gate u_line_window.u_arriving_gate in workload: " $(GATING_AUDIT_BAD_DIR)/result.log
+	grep -q "^FAIL gate u_regbank.g_group\[12\].u_gate in workload: " $(GATING_AUDIT_BAD_DIR)/result.log
 
 .DEFAULT_GOAL := $(gating_audit_default_goal)

@@ -64,10 +64,25 @@ CORE_FIELDS = {
     "level_read_pending": "u_level_memory.read_pending",
 }
 
+# Stream slices are judged on their own ports.
+SLICES = ("u_pix_slice", "u_state_slice", "u_out_slice")
+SLICE_PORTS = ("in_valid", "in_ready", "out_valid", "out_ready")
+for slice_name in SLICES:
+    for port in SLICE_PORTS:
+        CORE_FIELDS[f"{slice_name}.{port}"] = f"{slice_name}.{port}"
+
+# The register bank is judged on its bus ports.
 BUS_FIELDS = {
     "srst_n": "u_regbank.srst_n",
-    "write_accept": "u_regbank.write_accept",
-    "read_take": "u_regbank.read_take",
+    "awvalid": "u_regbank.axil_awvalid",
+    "awready": "u_regbank.axil_awready",
+    "wvalid": "u_regbank.axil_wvalid",
+    "wready": "u_regbank.axil_wready",
+    "awaddr": "u_regbank.axil_awaddr",
+    "wstrb": "u_regbank.axil_wstrb",
+    "bresp": "u_regbank.axil_bresp",
+    "arvalid": "u_regbank.axil_arvalid",
+    "arready": "u_regbank.axil_arready",
 }
 
 # SRAMS
@@ -124,6 +139,45 @@ table_entry_write = Rule(
     lambda run, path, edge: run.table_request(path, edge) and not run.table_request(path, edge - 1))
 
 
+# Slices and the register bank are judged on their ports, so a gate wired to
+# the wrong load shows up even where its enable looks plausible.
+def slice_new_beat(run, path, edge):
+    port = run.slice_ports(path)
+    if edge + 1 >= run.core_edges:
+        return False
+    return port["out_valid"][edge + 1] == 1 and (port["out_valid"][edge] == 0 or port["out_ready"][edge] == 1)
+
+
+def slice_held_push(run, path, edge):
+    port = run.slice_ports(path)
+    return port["in_valid"][edge] == 1 and port["in_ready"][edge] == 1 and \
+        port["out_valid"][edge] == 1 and port["out_ready"][edge] == 0
+
+
+slice_output_load = Rule("a new beat on the output after the edge: out_valid next, and ~out_valid | out_ready now",
+                         slice_new_beat)
+slice_skid_load = Rule("a beat pushed while the output is held: in_valid & in_ready & out_valid & ~out_ready",
+                       slice_held_push)
+
+
+def bus_write(name, first, last):
+    where = f"0x{first:03X}" if first == last else f"0x{first:03X} to 0x{last:03X}"
+    return Rule(f"reset, or a write to {name} ({where}) with WSTRB 0xF answered OKAY",
+                lambda run, path, edge: run.bus["srst_n"][edge] == 0 or run.write_accepted(edge, first, last))
+
+
+bus_read = Rule("reset, or a read address handshake (arvalid & arready)",
+                lambda run, path, edge: run.bus["srst_n"][edge] == 0 or
+                (run.bus["arvalid"][edge] == 1 and run.bus["arready"][edge] == 1))
+
+
+def front_level_needed(stage):
+    return Rule(f"front_valid_stage[{stage}] & ~virtual_stage[{stage}], and the level it loads enters the "
+                "column sum of a pushed output beat",
+                lambda run, path, edge: run.core["advance"][edge] == 1 and
+                run.slot_base[edge] - stage in run.needed_front_levels)
+
+
 # RESIDUE RULES
 # A needless pulse that the row's residue rule accepts does not fail.
 def table_entry_repeat(run, path, edge):
@@ -134,6 +188,12 @@ def table_entry_repeat(run, path, edge):
 def pipeline_empty(run, path, edge):
     core = run.core
     return core["front_valid"][edge] == 0 and core["back_valid"][edge] == 0 and core["line_end_pending"][edge] == 0
+
+
+def front_level_early_row(stage):
+    def test(run, path, edge):
+        return run.core["advance"][edge] == 1 and run.slot_base[edge] - stage in run.early_front_levels
+    return test
 
 
 def holds_zero(field):
@@ -157,6 +217,25 @@ class Gate:
 
 LANE = r"g_lane\[(?P<lane>\d+)\]\.u_lane\."
 LINE_BANK = r"u_line_window\.g_bank\[(?P<bank>\d)\]\.u_(?P<part>[xyz])\."
+
+# Staging registers by clock gate, g_group[0] first. The table write pair
+# takes every entry address, and an OKAY answer bounds it by the table size.
+BUS_REGISTERS = [
+    ("CTRL", 0x000, 0x000),
+    ("WIDTH", 0x010, 0x010),
+    ("HEIGHT", 0x014, 0x014),
+    ("GAIN", 0x018, 0x018),
+    ("GHOST_THRESHOLD", 0x01C, 0x01C),
+    *[(f"BLACK_LEVEL{channel}", 0x020 + 4 * channel, 0x020 + 4 * channel) for channel in range(4)],
+    *[(f"THRESHOLD{index}", 0x030 + 4 * index, 0x030 + 4 * index) for index in range(3)],
+    ("NOISE_TABLE", 0x100, 0x1FC),
+]
+
+FRONT_LEVEL_REASON = (
+    "levels_r6 and levels_r7 feed only the level window, which holds in rows 0 and 1 because they have "
+    "no back half. Their gates take front_load alone, so they still open for the real front pixels of "
+    "rows 0 and 1. Those pulses are accepted. A row term like the window gate's (r5_row_ge2 and its R6 "
+    "copy) would remove them.")
 
 # GATE TABLE
 # Every clock gate of the design matches exactly one row, by its path below
@@ -183,15 +262,22 @@ GATES = [
     Gate(LANE + r"u_gain_update\.u_r11_gate", "lane {lane} back", "R11", back_valid(10)),
 
     # NOISE TABLE
-    Gate(r"u_noise_table\.u_read_gate", "noise table", "read R2", any_of(front_real(1), back_valid(1))),
+    Gate(r"u_noise_table\.g_read\[0\]\.u_gate", "noise table", "front R2", front_real(1)),
+    Gate(r"u_noise_table\.g_read\[1\]\.u_gate", "noise table", "back R2", back_valid(1)),
     Gate(r"u_noise_table\.g_entry\[(?P<entry>\d+)\]\.g_stored\.u_gate", "noise table", "entry", table_entry_write,
          table_entry_repeat,
          "The write request comes from the clk_axil domain and stays high for one bus cycle, which spans "
          "two core edges, so each write loads the same data twice. One such pulse per write is accepted."),
 
     # LEVEL MEMORY
-    Gate(r"u_level_memory\.u_stage_gate", "level memory", "R6-R11",
-         any_of(front_real(5), front_real(6), back_valid(7), back_valid(8), back_valid(9), back_valid(10))),
+    Gate(r"u_level_memory\.g_level_gate\[5\]\.u_gate", "level memory", "front R6", front_level_needed(5),
+         front_level_early_row(5), FRONT_LEVEL_REASON),
+    Gate(r"u_level_memory\.g_level_gate\[6\]\.u_gate", "level memory", "front R7", front_level_needed(6),
+         front_level_early_row(6), FRONT_LEVEL_REASON),
+    Gate(r"u_level_memory\.g_ghost_gate\[7\]\.u_gate", "level memory", "back R8", back_valid(7)),
+    Gate(r"u_level_memory\.g_ghost_gate\[8\]\.u_gate", "level memory", "back R9", back_valid(8)),
+    Gate(r"u_level_memory\.g_ghost_gate\[9\]\.u_gate", "level memory", "back R10", back_valid(9)),
+    Gate(r"u_level_memory\.g_ghost_gate\[10\]\.u_gate", "level memory", "back R11", back_valid(10)),
     Gate(r"u_level_memory\.u_hold_gate", "level memory", "hold R5",
          traced("the levels it loads go into a level SRAM write that a needed read returns")),
     Gate(r"u_level_memory\.u_window_gate", "level memory", "window R7",
@@ -223,11 +309,17 @@ GATES = [
          "beat or leave DRAIN. With no slot in the pipeline and no such event a pulse changes nothing. Such "
          "pulses are accepted only while the pipeline is empty."),
     Gate(r"u_shadows\.u_load_gate", "shadows", "load", any_of(core_field("frame_start", "frame_start"), in_reset)),
-]
 
-# Register-bank gates run on clk_axil. Such a row takes clock="bus" and a rule
-# over the bus record, for example one that needs write_accept and the
-# register's own decode, or reset.
+    # STREAM SLICES
+    Gate(r"u_(?P<slice>pix|state|out)_slice\.u_out_gate", "{slice} slice", "output", slice_output_load),
+    Gate(r"u_(?P<slice>pix|state|out)_slice\.u_skid_gate", "{slice} slice", "skid", slice_skid_load),
+
+    # REGISTER BANK
+    *[Gate(rf"u_regbank\.g_group\[{group}\]\.u_gate", "register bank", name, bus_write(name, first, last),
+           clock="bus")
+      for group, (name, first, last) in enumerate(BUS_REGISTERS)],
+    Gate(r"u_regbank\.u_read_gate", "register bank", "read data", bus_read, clock="bus"),
+]
 
 
 class AuditError(Exception):
@@ -526,6 +618,20 @@ class Run:
         values = self.core[field]
         return edge + 1 >= len(values) or values[edge + 1] != values[edge]
 
+    def slice_ports(self, path):
+        name = path.split(".")[0]
+        return {port: self.core[f"{name}.{port}"] for port in SLICE_PORTS}
+
+    # The answer to a write comes on the next bus edge, so a write in the
+    # last sampled edge counts as refused.
+    def write_accepted(self, edge, first, last):
+        bus = self.bus
+        taken = bus["awvalid"][edge] and bus["awready"][edge] and bus["wvalid"][edge] and bus["wready"][edge]
+        address = bus["awaddr"][edge]
+        if not taken or address < first or address > last or address % 4 or bus["wstrb"][edge] != 0xF:
+            return False
+        return edge + 1 < self.bus_edges and bus["bresp"][edge + 1] == 0
+
     def table_request(self, path, edge):
         if edge < 0:
             return False
@@ -564,6 +670,8 @@ SRAM_RULES = [
     "level read: its captured word enters the R7 column sum of a slot, directly or through the window "
     "registers, whose ghost flag leaves with a pushed beat (push = advance & back_valid_stage[11]); the "
     "column uses byte (r7_row + 2) mod 4, and byte r7_row when r7_row_ge4",
+    "front level: the column sum at R7 also takes the real front level of the slot there (levels_r7), "
+    "which is needed on the same terms as the level read",
     "write: a needed read returns it before that address is written again, byte by byte in the level memory",
 ]
 
@@ -627,6 +735,8 @@ def trace_data_flow(run):
     window_left = []
     slot_sources = {}
     window_needed = set()
+    needed_front_levels = set()
+    early_front_levels = set()
     core = run.core
 
     for edge in range(run.core_edges):
@@ -641,11 +751,15 @@ def trace_data_flow(run):
                 if captured[path] is not None:
                     captured[path].needed = True
 
-        # level window at R7
+        # level window at R7, whose column adds the front level of the slot there
         row = core["r7_row"][edge]
         level_read = captured[LEVEL_SRAM]
         used = {(row + 2) % 4} | ({row} if core["r7_row_ge4"][edge] else set())
         column = [("read", level_read, frozenset(used))] if level_read is not None else []
+        if advance and run.front_real(edge, 7):
+            column.append(("front", slot - 7))
+            if not (core["r7_row_ge4"][edge] or row >= 2):
+                early_front_levels.add(slot - 7)
         right = [] if core["r7_line_end"][edge] else column
         if advance:
             slot_sources[slot - 7] = window_left + window_middle + right
@@ -660,6 +774,8 @@ def trace_data_flow(run):
                 if source[0] == "read":
                     source[1].needed = True
                     source[1].used_bytes |= source[2]
+                elif source[0] == "front":
+                    needed_front_levels.add(source[1])
                 else:
                     window_needed.add(source[1])
             for old in [key for key in slot_sources if key < slot - 11]:
@@ -715,6 +831,8 @@ def trace_data_flow(run):
         if record.write and record.needed and record.hold is not None}
     needed_pulses["u_level_memory.u_window_gate"] = window_needed
     run.needed_pulses = needed_pulses
+    run.needed_front_levels = needed_front_levels
+    run.early_front_levels = early_front_levels
 
     run.sram_counts = {}
     for path in SRAMS:
@@ -793,13 +911,13 @@ def report_run(run, results, seconds, held, lines):
     lines.append(f"RUN {run.name} ({'held to the bars' if held else 'measured only'}): "
                  f"{run.core_edges} core edges, {run.bus_edges} bus edges after reset, {seconds:.1f} s")
     lines.append("")
-    lines.append(f"  {'unit':<16} {'stage':<11} {'gate':<58} {'cycles':>7} {'pulses':>7} {'needless':>8} "
+    lines.append(f"  {'unit':<16} {'stage':<15} {'gate':<46} {'cycles':>7} {'pulses':>7} {'needless':>8} "
                  f"{'residue':>7} {'needless %':>10}")
     entries = [result for result in results if result["stage"] == "entry"]
     for result in results:
         if result["stage"] == "entry":
             continue
-        lines.append(f"  {result['unit']:<16} {result['stage']:<11} {result['path']:<58} {result['cycles']:>7} "
+        lines.append(f"  {result['unit']:<16} {result['stage']:<15} {result['path']:<46} {result['cycles']:>7} "
                      f"{result['pulses']:>7} {result['needless']:>8} {result['residue']:>7} "
                      f"{percent(result['needless'], result['cycles']):>10}")
     if entries:
@@ -808,8 +926,27 @@ def report_run(run, results, seconds, held, lines):
         residue = sum(result["residue"] for result in entries)
         name = f"g_entry[0..{max(entry_key(result['path']) for result in entries)}] ({len(entries)} gates)"
         cycles = entries[0]["cycles"]
-        lines.append(f"  {'noise table':<16} {'entry':<11} {name:<58} {cycles:>7} {pulses:>7} {needless:>8} "
+        lines.append(f"  {'noise table':<16} {'entry':<15} {name:<46} {cycles:>7} {pulses:>7} {needless:>8} "
                      f"{residue:>7} {percent(needless, cycles * len(entries)):>10}")
+    lines.append("")
+
+    # GROUPS
+    # Lanes are summed, and open % is pulses per gate and clock edge.
+    groups = {}
+    for result in results:
+        name = re.sub(r"lane \d+", "lanes", result["unit"])
+        name += " entries" if result["stage"] == "entry" else ""
+        group = groups.setdefault(name, {"gates": 0, "edges": 0, "pulses": 0, "needless": 0, "residue": 0})
+        group["gates"] += 1
+        group["edges"] += result["cycles"]
+        for key in ("pulses", "needless", "residue"):
+            group[key] += result[key]
+    lines.append(f"  {'gate group':<20} {'gates':>5} {'pulses':>8} {'needless':>8} {'residue':>7} {'open %':>7} "
+                 f"{'needless %':>10}")
+    for name, group in groups.items():
+        lines.append(f"  {name:<20} {group['gates']:>5} {group['pulses']:>8} {group['needless']:>8} "
+                     f"{group['residue']:>7} {percent(group['pulses'], group['edges']):>7} "
+                     f"{percent(group['needless'], group['edges']):>10}")
     lines.append("")
     lines.append(f"  {'SRAM':<28} {'enabled':>8} {'reads':>7} {'writes':>7} {'needed r':>9} {'needed w':>9} "
                  f"{'needless':>9} {'needless %':>10}")
