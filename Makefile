@@ -285,9 +285,10 @@ ci:
 # the targets that the command does not measure, the scan shift through every
 # chain, the four-state reset check, the skew that the clock crossings
 # tolerate, the scan-enable tree in shift, the register file's gating and read
-# path, the supply at the SoC's crossings with its current density, the
-# hand-off views and the integration trial of the abstract, each with its bad
-# input. Every step runs, and the target fails if any of them does.
+# path, the gating of the register bank and its shadows, the supply at the
+# SoC's crossings with its current density, the hand-off views and the
+# integration trial of the abstract, each with its bad input. Every step runs,
+# and the target fails if any of them does.
 SIGNOFF_DIR ?= build/signoff
 # --record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
@@ -303,6 +304,7 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) clock-window clock-window-bad || status=1; \
 	$(MAKE) scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
+	$(MAKE) register-gating register-gating-bad || status=1; \
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
 	$(MAKE) integration-trial integration-trial-bad || status=1; \

@@ -7,7 +7,7 @@ SIGNOFF_DIR  ?= build/signoff
 ROUTED_DEF   := $(FLOW_DIR)/final/final.def
 
 .PHONY: ir-crossings ir-crossings-bad current-density current-density-bad table-gating table-gating-bad \
-        table-read-timing table-read-timing-bad picture-routed model-port-slack
+        register-gating register-gating-bad table-read-timing table-read-timing-bad picture-routed model-port-slack
 
 # STATIC DROP AT THE SOC'S CROSSINGS
 # The supply enters only where the SoC's TopMetal2 straps cross the block's
@@ -81,6 +81,26 @@ table-gating-bad: $(TABLE_NETLIST)
 	! $(TABLE_CHECK) --netlist $(TABLE_GATING_DIR)/bypassed.v > $(TABLE_GATING_DIR)/bypassed.rpt
 	cat $(TABLE_GATING_DIR)/bypassed.rpt
 	grep -q '^FAIL u_noise_table.g_entry\[5\].g_stored.entry\[3\].*reaches no gate' $(TABLE_GATING_DIR)/bypassed.rpt
+
+# REGISTER BANK AND SHADOW CLOCK GATES
+# Every staging and shadow flop takes its clock through a gate of its own
+# block, on the same netlist. The bus handshakes and the one-cycle requests
+# run on the bus clock and are listed by name with their reasons.
+REGISTER_CHECK = python3 scripts/check_table_gating.py --liberty $(SLOW_LIBERTY) --scope u_regbank --scope u_shadows \
+                 --gate 'sg13g2_*lgcp*' --local-gates --free scripts/free_running_registers.txt --label 'REGISTER GATING'
+
+register-gating: $(TABLE_NETLIST)
+	$(REGISTER_CHECK) --netlist $(TABLE_NETLIST)
+
+# The check must fail on a copy of the netlist in which a staging flop and a
+# shadow flop are clocked straight from their clock ports.
+register-gating-bad: $(TABLE_NETLIST)
+	mkdir -p $(TABLE_GATING_DIR)
+	sed -f tests/cases/register_gate_bypass.sed $(TABLE_NETLIST) > $(TABLE_GATING_DIR)/register_bypassed.v
+	! $(REGISTER_CHECK) --netlist $(TABLE_GATING_DIR)/register_bypassed.v > $(TABLE_GATING_DIR)/register_bypassed.rpt
+	cat $(TABLE_GATING_DIR)/register_bypassed.rpt
+	grep -q '^FAIL u_regbank.gain\[3\].*straight from port clk_axil' $(TABLE_GATING_DIR)/register_bypassed.rpt
+	grep -q '^FAIL u_shadows.frame_gain\[3\].*straight from port clk_core' $(TABLE_GATING_DIR)/register_bypassed.rpt
 
 # REGISTER FILE READ TIMING
 # Registered read address to registered entry in one cycle, at the slow
