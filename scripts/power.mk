@@ -29,13 +29,18 @@ POWER_SPLIT_DIR := $(ANALYSIS_DIR)/power_split
 POWER_SPLIT      = python3 scripts/power_split.py --liberty $(SLOW_LIBERTY) --gate 'sg13g2_*lgcp*' \
                    --line-macro '$(LINE_MACRO)*' --level-macro '$(LEVEL_MACRO)*'
 
+# Each run has a target: at most 50.0 mW at the workload, and at the sensor
+# rate 20 % below release 1.1's 45.822 mW (run 009).
+POWER_TARGET_MW_workload := 50.0
+POWER_TARGET_MW_paced    := 36.657
+
 power-split: $(foreach run,$(POWER_RUNS),$(POWER_SPLIT_DIR)/$(run).rpt)
 
 $(POWER_SPLIT_DIR)/%.rpt: $(POWER_RUN_DIR)/%/power/instances.tsv $(ROUTED_DEF) scripts/power_split.py
 	mkdir -p $(POWER_SPLIT_DIR)
 	$(POWER_SPLIT) --table $< --def $(ROUTED_DEF) --signoff-report $(POWER_RUN_DIR)/$*/report.json \
 	  --title '$* run' --tsv $(POWER_SPLIT_DIR)/$*.tsv --instances $(POWER_SPLIT_DIR)/$*_instances.tsv \
-	  > $@; status=$$?; cat $@; exit $$status
+	  --max-mw $(POWER_TARGET_MW_$*) > $@; status=$$?; cat $@; exit $$status
 
 # The split must stop on a flop outside every unit it knows and on a power
 # that is not a number.
@@ -54,5 +59,8 @@ power-split-bad: $(POWER_TABLE_BAD_SRC) $(ROUTED_DEF)
 	! $(POWER_SPLIT) --table $(POWER_SPLIT_BAD_DIR)/garbled.tsv --def $(ROUTED_DEF) > $(POWER_SPLIT_BAD_DIR)/garbled.rpt
 	cat $(POWER_SPLIT_BAD_DIR)/garbled.rpt
 	grep -q '^POWER SPLIT FAIL: .*garbled.tsv:[0-9]*: a power that is not a number' $(POWER_SPLIT_BAD_DIR)/garbled.rpt
+	! $(POWER_SPLIT) --table $(POWER_TABLE_BAD_SRC) --def $(ROUTED_DEF) --max-mw 10 > $(POWER_SPLIT_BAD_DIR)/target.rpt
+	cat $(POWER_SPLIT_BAD_DIR)/target.rpt
+	grep -q '^POWER SPLIT FAIL: .* mW exceeds the target of 10.000 mW' $(POWER_SPLIT_BAD_DIR)/target.rpt
 
 .DEFAULT_GOAL := $(power_default_goal)

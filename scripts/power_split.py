@@ -447,6 +447,7 @@ def main():
     parser.add_argument("--title", default="")
     parser.add_argument("--tsv", help="table of power by unit and class")
     parser.add_argument("--instances", help="class and unit of each instance")
+    parser.add_argument("--max-mw", type=float, help="target that the total must not exceed")
     arguments = parser.parse_args()
 
     try:
@@ -463,6 +464,8 @@ def main():
         # The table and the figure are rounded apart, so a small difference is allowed.
         if figure_mw is not None and abs(total - figure_mw) > 0.001 * figure_mw:
             raise SplitFailed(f"the table adds up to {total:.3f} mW, the sign-off gives {figure_mw:.3f} mW")
+        if arguments.max_mw is not None and total > arguments.max_mw:
+            raise SplitFailed(f"{total:.3f} mW exceeds the target of {arguments.max_mw:.3f} mW")
     except (SplitFailed, CheckFailed, OSError, KeyError, ValueError) as error:
         print(f"POWER SPLIT FAIL: {error}")
         return 1

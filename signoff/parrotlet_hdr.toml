@@ -98,3 +98,9 @@ built = "build/flow/release_views/parrotlet_hdr_pins.csv"
 [[rebuilt]]
 committed = "views/parrotlet_hdr_*.lib"
 built = "build/flow/release_views/parrotlet_hdr_*.lib"
+
+# POWER
+# Release 1.2 is held 8 % below release 1.1's 54.46 mW at the workload.
+[[goal]]
+figure = "power_mw"
+max = 50.0
