@@ -190,12 +190,6 @@ def pipeline_empty(run, path, edge):
     return core["front_valid"][edge] == 0 and core["back_valid"][edge] == 0 and core["line_end_pending"][edge] == 0
 
 
-def front_level_early_row(stage):
-    def test(run, path, edge):
-        return run.core["advance"][edge] == 1 and run.slot_base[edge] - stage in run.early_front_levels
-    return test
-
-
 def holds_zero(field):
     def test(run, path, edge):
         after = min(edge + 1, run.core_edges - 1)
@@ -231,12 +225,6 @@ BUS_REGISTERS = [
     ("NOISE_TABLE", 0x100, 0x1FC),
 ]
 
-FRONT_LEVEL_REASON = (
-    "levels_r6 and levels_r7 feed only the level window, which holds in rows 0 and 1 because they have "
-    "no back half. Their gates take front_load alone, so they still open for the real front pixels of "
-    "rows 0 and 1. Those pulses are accepted. A row term like the window gate's (r5_row_ge2 and its R6 "
-    "copy) would remove them.")
-
 # GATE TABLE
 # Every clock gate of the design matches exactly one row, by its path below
 # the top. A row that matches no gate fails too, so the table follows the RTL.
@@ -270,10 +258,8 @@ GATES = [
          "two core edges, so each write loads the same data twice. One such pulse per write is accepted."),
 
     # LEVEL MEMORY
-    Gate(r"u_level_memory\.g_level_gate\[5\]\.u_gate", "level memory", "front R6", front_level_needed(5),
-         front_level_early_row(5), FRONT_LEVEL_REASON),
-    Gate(r"u_level_memory\.g_level_gate\[6\]\.u_gate", "level memory", "front R7", front_level_needed(6),
-         front_level_early_row(6), FRONT_LEVEL_REASON),
+    Gate(r"u_level_memory\.g_level_gate\[5\]\.u_gate", "level memory", "front R6", front_level_needed(5)),
+    Gate(r"u_level_memory\.g_level_gate\[6\]\.u_gate", "level memory", "front R7", front_level_needed(6)),
     Gate(r"u_level_memory\.g_ghost_gate\[7\]\.u_gate", "level memory", "back R8", back_valid(7)),
     Gate(r"u_level_memory\.g_ghost_gate\[8\]\.u_gate", "level memory", "back R9", back_valid(8)),
     Gate(r"u_level_memory\.g_ghost_gate\[9\]\.u_gate", "level memory", "back R10", back_valid(9)),
@@ -736,7 +722,6 @@ def trace_data_flow(run):
     slot_sources = {}
     window_needed = set()
     needed_front_levels = set()
-    early_front_levels = set()
     core = run.core
 
     for edge in range(run.core_edges):
@@ -758,8 +743,6 @@ def trace_data_flow(run):
         column = [("read", level_read, frozenset(used))] if level_read is not None else []
         if advance and run.front_real(edge, 7):
             column.append(("front", slot - 7))
-            if not (core["r7_row_ge4"][edge] or row >= 2):
-                early_front_levels.add(slot - 7)
         right = [] if core["r7_line_end"][edge] else column
         if advance:
             slot_sources[slot - 7] = window_left + window_middle + right
@@ -832,7 +815,6 @@ def trace_data_flow(run):
     needed_pulses["u_level_memory.u_window_gate"] = window_needed
     run.needed_pulses = needed_pulses
     run.needed_front_levels = needed_front_levels
-    run.early_front_levels = early_front_levels
 
     run.sram_counts = {}
     for path in SRAMS:
