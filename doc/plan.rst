@@ -150,9 +150,57 @@ carries no back half. The flush makes slots of virtual pairs for rows ``H``
 and ``H+1``, whose levels are zero and which write nothing.
 
 Every stage carries a valid bit. The pipeline advances every cycle unless the
-state-out slice is full. That stall is a flop (the slice's full flag) and
-drives the enable of every stage clock gate, so the datapath registers need no
-enable multiplexers. Memory accesses are issued only in advancing cycles.
+state-out slice is full. That stall is a flop (the slice's full flag). The
+valid bits shift on every advancing edge, but a stage's registers load only
+when the pixel that reaches them is valid, so bubbles, line gaps, blank lines
+and a stalled sink stop the clocks of every stage they pass. Each stage clock
+gate takes the advance flag and the valid bit of the stage before it, which
+frame control holds, and the datapath registers need no enable multiplexers.
+Memory accesses are issued only in advancing cycles.
+
+Clock gating follows the data as below. The enable of every gate is a
+function of flops, so it settles early in the low phase of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gate opens when
+   * - front half, R1 to R5 of each lane
+     - a real front pixel (not a flushed row) moves into the stage
+   * - back half, R1 to R11 of each lane, divider included
+     - a back pixel moves into the stage
+   * - noise-table read registers
+     - front ports with a real front pixel, back ports with a back pixel
+   * - level pipe (R6, R7) and level window
+     - a real front pixel of a row that has a back half (row 2 and later)
+   * - ghost pipe (R8 to R11)
+     - a back pixel moves into the stage
+   * - level hold register
+     - the first pair of a word of a real row reaches R5
+   * - stream slices
+     - output register when a beat moves into it, skid entry when a beat
+       fills it
+   * - line-window and level SRAM capture
+     - the advancing edge after a read
+   * - staging registers, one gate per register or per group written
+       together (``clk_axil``)
+     - a write to that register is accepted, or the bus is in reset
+   * - read data and read response (``clk_axil``)
+     - a read address is taken, or the bus is in reset
+   * - shadows
+     - a frame starts, or the core is in reset
+
+Frame control, the read-pending flags and the register bus handshakes stay on
+clocks that pulse on every advancing or bus edge. Their few flops would cost
+about as much in a gate of their own as they save. The SRAMs are enabled only
+for an access that a later output uses: rows 0 and 1 of a frame have no back
+half, so their first pairs read neither the line window nor the level memory,
+and they only write. In shift every gate is held open by ``scan_en``. ``make
+gating-audit`` counts, on every bench run, the pulses of each gate that load
+nothing a later output uses and each SRAM enable that no output needs, and
+``make register-gating`` checks in the routed netlist that every staging and
+shadow flop sits behind a gate.
 
 Stages, counted from the edge that takes the trigger pair from the input
 slices (cycle numbers of the latency budget in brackets):
@@ -234,7 +282,9 @@ variance), 192 bits over three 512x64 macros: X holds 64 bits of lane 0, Y
 parity live in bank 0 and rows of odd parity in bank 1; when row ``r+2``
 arrives, its bank holds row ``r``. Word ``w`` is read when its first pair is
 taken and written with row ``r+2`` at the same address when its second pair is
-taken, so a bank alternates a read and a write at one address. DOUT holds until
+taken, so a bank alternates a read and a write at one address. In rows 0 and
+1 of a frame the word is written but not read, since those rows have no back
+half. DOUT holds until
 the next read, and the capture register loads only in the advancing cycle
 after a read, so a stall between read and use loses nothing. Lines of 2,048
 pixels are 512 words.
@@ -259,8 +309,9 @@ Noise table
 ``4*KNOTS`` entries of 20 bits in flops, with four read ports (the front and
 back half of each lane) and one write port from the register bus. Each read
 port is a registered address to a registered entry in one cycle. Every entry
-has its own clock gate, enabled by its write, and the entry registers of the
-read ports sit behind the stage clock gates. A write takes effect at once; a
+has its own clock gate, enabled by its write. The entry registers of the two
+front read ports sit behind one gate and those of the two back ports behind
+another, each opened by a valid pixel of its half. A write takes effect at once; a
 read in the same cycle as a write to the same entry returns the old entry.
 
 Latency budget
