@@ -64,6 +64,7 @@ include scripts/xcheck.mk
 include scripts/analysis.mk
 include scripts/scan_enable.mk
 include scripts/clock_window.mk
+include scripts/clock_tree_report.mk
 include scripts/picture_units.mk
 
 KEY          := python3 flow/stage_key.py
@@ -280,9 +281,9 @@ ci:
 # SIGN-OFF
 # The whole sign-off of the routed design, then the project's own checks:
 # the targets that the command does not measure, the scan shift through every
-# chain, the four-state reset check, the skew that the clock crossings
-# tolerate, the scan-enable tree in shift, the register file's gating and read
-# path, the supply at the SoC's crossings with its current density, the
+# chain, the four-state reset check, the clock trees with their power, the
+# skew that the clock crossings tolerate, the scan-enable tree in shift, the
+# register file's gating and read path, the supply at the SoC's crossings with its current density, the
 # hand-off views and the integration trial of the abstract, each with its bad
 # input. Every step runs, and the target fails if any of them does.
 SIGNOFF_DIR ?= build/signoff
@@ -297,6 +298,7 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \
 	$(MAKE) xcheck xcheck-bad || status=1; \
 	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-tree-report clock-tree-report-bad || status=1; \
 	$(MAKE) clock-window clock-window-bad || status=1; \
 	$(MAKE) scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
