@@ -26,4 +26,6 @@ PNR_UNMATCHED := STA-0138|STA-0349|STA-0350|STA-0351|STA-0361|STA-0363|STA-0366|
 check_pnr_log = if grep -E '$(PNR_UNMATCHED)' $(1); then echo "$(1): constraints name objects that do not exist"; exit 1; fi
 
 # The layout tool's tree builder trades skew for timing unless it is bounded.
-CTS_TOOL_OPTIONS := -max_skew 0.1
+# Its leaves aim at 150 ps at the register clock pins (slow corner) in place of
+# the libraries' 84 ps, so that sg13g2_inv_2 drives a full cluster of eight.
+CTS_TOOL_OPTIONS := -max_skew 0.1 -max_slew 0.15
