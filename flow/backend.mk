@@ -31,7 +31,7 @@ LABEL_DATATYPE := 25
 
 export BACKEND_START CTS_TOOL_OPTIONS
 
-.PHONY: cts repair global-route detail-route fill final gds clock-report
+.PHONY: cts cts-fanout-bad repair global-route detail-route fill final gds clock-report
 
 # CLOCK TREE
 cts: $(CTS_DIR)/cts.odb
@@ -44,6 +44,15 @@ $(CTS_DIR)/cts.odb: $(KEY_DIR)/cts
 	$(call timed,$(CTS_DIR),$(call run_pnr,flow/cts.tcl,$(CTS_DIR)/cts.log))
 	$(call check_pnr_log,$(CTS_DIR)/cts.log)
 	cat $(CTS_DIR)/clocks.rpt $(CTS_DIR)/summary.rpt
+
+# The stage must stop on a clock net that drives more pins than the kit's
+# fanout limit. The case moves a ninth clock pin onto a full net.
+cts-fanout-bad: $(BACKEND_START)
+	rm -rf $(CTS_DIR)_bad && mkdir -p $(CTS_DIR)_bad
+	! CTS_OUT_DIR=$(CTS_DIR)_bad CTS_EDIT=tests/cases/clock_fanout_over.tcl \
+	  $(call run_pnr,flow/cts.tcl,$(CTS_DIR)_bad/cts.log)
+	grep "clock fanout case:" $(CTS_DIR)_bad/cts.log
+	grep "cts: .* drives 9 pins" $(CTS_DIR)_bad/cts.log
 
 # TIMING REPAIR AFTER THE TREE
 repair: $(REPAIR_DIR)/repair.odb

@@ -1,7 +1,7 @@
 set clock_tree_built 0
 set stage_input $::env(BACKEND_START)
 source flow/open_backend.tcl
-set out_dir $flow_dir/cts
+set out_dir [expr {[info exists ::env(CTS_OUT_DIR)] ? $::env(CTS_OUT_DIR) : "$flow_dir/cts"}]
 file mkdir $out_dir
 
 estimate_parasitics -placement
@@ -59,6 +59,12 @@ proc mean {values} {
 # Each SRAM takes its clock from the tree net that rises at least the lead
 # before its own leaf, through a buffer beside its clock pin. The read path
 # into the DOUT capture flops and the hold time into the macro both gain.
+# A net that already drives the fanout limit is passed over for the one
+# above it, because the SRAM buffers tend to gather on one trunk net.
+proc load_count {net} {
+  llength [get_pins -of_objects $net -filter "direction == input"]
+}
+
 set macro_moves {}
 foreach name $macro_names {
   set clock_pin [get_pins $name/$macro_clock_pin]
@@ -75,8 +81,11 @@ foreach name $macro_names {
       error "cts: the clock of $name comes through [get_full_name $driver_cell], which is no tree cell"
     }
     set arrival [rise_arrival $driver slow]
-    if {$arrival ne "" && $arrival <= $target} break
+    if {$arrival ne "" && $arrival <= $target && [load_count $net] < $clock_fanout_limit} break
     set net [get_nets -of_objects [get_pins -of_objects $driver_cell -filter "direction == input"]]
+  }
+  if {[load_count $net] >= $clock_fanout_limit} {
+    error "cts: no tree net above the clock of $name can take another load"
   }
 
   set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins $clock_pin \
@@ -87,15 +96,17 @@ foreach name $macro_names {
   lappend macro_moves $name $before [get_full_name $net]
 }
 
-# An SRAM that had a leaf of its own leaves that leaf buffer with no load,
-# and a buffer so emptied can empty the one above it. Such buffers go.
+# An SRAM that had a leaf of its own leaves that leaf cell with no load, and
+# a cell so emptied can empty the one above it. Such buffers and inverters go.
 set removed_buffers 0
 set emptied 1
 while {$emptied} {
   set emptied 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]} continue
+    if {[$master isBlock]} continue
+    set lib_cell [lindex [get_lib_cells [$master getName]] 0]
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} continue
     set output [$inst getFirstOutput]
     if {$output eq "NULL"} continue
     set net [$output getNet]
@@ -107,7 +118,7 @@ while {$emptied} {
     set emptied 1
   }
 }
-puts "cts: removed $removed_buffers clock buffers without load"
+puts "cts: removed $removed_buffers clock buffers and inverters without load"
 estimate_parasitics -placement
 
 # TREE BALANCE
@@ -148,6 +159,11 @@ global_connect
 check_placement -verbose -report_file_name $out_dir/check_placement.rpt
 estimate_parasitics -placement
 
+# A test case may break the tree here to show that the checks below fail.
+if {[info exists ::env(CTS_EDIT)] && $::env(CTS_EDIT) ne ""} {
+  source $::env(CTS_EDIT)
+}
+
 # CHECKS
 set report [open $out_dir/clocks.rpt w]
 puts $report "arrivals in ns, mean of early and late, rising edge"
@@ -162,6 +178,16 @@ foreach corner {slow fast} {
     if {$high - $low > $clock_skew_limit} {
       lappend failures "$clock spreads over [format %.3f [expr {$high - $low}]] ns at the $corner corner"
     }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads 0
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  if {$loads > $clock_fanout_limit} {
+    lappend failures "[$net getName] drives $loads pins"
   }
 }
 foreach {name before source} $macro_moves {

@@ -96,8 +96,9 @@ set rcx_rules   $::env(PLATFORM_DIR)/rcx_patterns.rules
 set wire_scales {slow 1.12 typ 1.0 fast 0.88}
 
 # clock tree
-set cts_cluster_size   8             ;# the kit's Liberty fanout limit binds clock nets too
-set clock_buffer       sg13g2_buf_8
+set clock_fanout_limit 8             ;# the kit's Liberty limit binds clock nets too
+set cts_cluster_size   8             ;# sinks under a leaf, at most the fanout limit
+set clock_buffer       sg13g2_buf_8  ;# SRAM clocks, tree balance and bare roots, not the tree itself
 set clock_skew_limit   0.30          ;# register arrivals within one clock, ns
 set clock_names        {clk_core clk_axil}
 set macro_clock_pin    A_CLK

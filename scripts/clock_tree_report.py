@@ -148,18 +148,34 @@ def structure(tree, clocks, lines):
     return total_wire
 
 
-def leaves(tree, lines):
+def split_power(rows, power):
+    """Internal power, and switching power split into the sink pins' and the wire's part."""
+    internal = pins = wire = 0.0
+    for row in rows:
+        entry = power[row["instance"]]
+        capacitance = row["pin_cap_pf"] + row["wire_cap_pf"]
+        pin_share = row["pin_cap_pf"] / capacitance if capacitance > 0 else 0.0
+        internal += entry["internal_w"]
+        pins += entry["switching_w"] * pin_share
+        wire += entry["switching_w"] * (1 - pin_share)
+    return internal, pins, wire
+
+
+def leaves(tree, power, lines):
     # A leaf drives sinks only, so its fanout equals the sinks below it.
     rows = [row for row in tree if row["kind"] in TREE_KINDS and row["fanout"] == row["sinks"]]
     if not rows:
         raise ReportError("the tree has no leaf cell")
     types = collections.Counter(row["cell"].removeprefix("sg13g2_") for row in rows)
     fanouts = collections.Counter(int(row["fanout"]) for row in rows)
+    internal, pins, wire = split_power(rows, power)
     lines.append(f"LEAVES: {len(rows)} cells, fanout {statistics.fmean(row['fanout'] for row in rows):.2f} on average, "
                  f"wire {statistics.fmean(row['wire_um'] for row in rows):.0f} um on average "
                  f"({sum(row['wire_um'] for row in rows) / 1000:.2f} mm in all)")
     lines.append("  by type: " + " ".join(f"{name}:{count}" for name, count in sorted(types.items())))
     lines.append("  by fanout: " + " ".join(f"{fanout}:{count}" for fanout, count in sorted(fanouts.items())))
+    lines.append(f"  power: internal {internal * 1e3:.3f} mW, pins {pins * 1e3:.3f} mW, wire {wire * 1e3:.3f} mW, "
+                 f"in all {(internal + pins + wire) * 1e3:.3f} mW")
     lines.append("")
     return rows
 
@@ -210,16 +226,9 @@ def power_table(tree, power, clocks, source, lines):
     for clock in clocks:
         rows = [row for row in tree if row["clock"] == clock and row["kind"] in TREE_KINDS]
         for level in sorted({row["level"] for row in rows}):
-            internal = pins = wire = total = 0.0
             at_level = [row for row in rows if row["level"] == level]
-            for row in at_level:
-                entry = power[row["instance"]]
-                capacitance = row["pin_cap_pf"] + row["wire_cap_pf"]
-                pin_share = row["pin_cap_pf"] / capacitance if capacitance > 0 else 0.0
-                internal += entry["internal_w"]
-                pins += entry["switching_w"] * pin_share
-                wire += entry["switching_w"] * (1 - pin_share)
-                total += entry["total_w"]
+            internal, pins, wire = split_power(at_level, power)
+            total = sum(power[row["instance"]]["total_w"] for row in at_level)
             lines.append(f"  {clock:9} {level:5d} {len(at_level):5d} {internal * 1e3:9.3f} {pins * 1e3:9.3f} "
                          f"{wire * 1e3:9.3f} {total * 1e3:9.3f}")
             totals["internal"] += internal
@@ -263,7 +272,7 @@ def main():
                 raise ReportError(f"the tree table has no clock {clock}")
         figures = insertion(sinks, arguments.clocks, lines)
         wire = structure(tree, arguments.clocks, lines)
-        leaves(tree, lines)
+        leaves(tree, power, lines)
         gates(tree, sinks, power, lines)
         totals = power_table(tree, power, arguments.clocks, arguments.power_source or arguments.power, lines)
     except ReportError as error:
