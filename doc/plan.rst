@@ -586,6 +586,387 @@ signal wire (0.42 of 2.03 m). Stripes of 2.0 um for each net every 75.6 um
 would take about 13 of every 180 Metal5 tracks (7%), with more via stacks
 through Metal2 to Metal4 wherever a stripe meets a rail.
 
+Clock tree
+----------
+
+Each clock has one tree from its west-edge pin, built after the scan chains
+are stitched. Leaves drive clusters of at most eight sinks, every clock gate
+sits at the root of its own subtree, the SRAMs take their clock from a net
+that rises at least 1.0 ns (slow corner) before their own leaf, and the mean
+register arrivals of the two trees are held within 80 ps of each other.
+``make clock-tree-report`` walks each tree from its pin on the routed
+database and gives the figures below per corner, with the power of every
+tree cell from the sign-off's power table.
+
+Loads
+~~~~~
+
+The sinks' clock pins at the typical corner, from the kit's Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sink
+     - pin
+     - capacitance
+     - count
+     - load
+   * - scan flops (``sg13g2_sdfrbp*``)
+     - CLK
+     - 2.94 fF
+     - 4,919 (183 on ``clk_axil``)
+     - 14.5 pF
+   * - lockup latches (``sg13g2_dllrq_1``)
+     - GATE_N
+     - 2.17 fF
+     - 3
+     - 0.01 pF
+   * - clock gates (``sg13g2_slgcp_1``)
+     - CLK
+     - 4.98 fF
+     - 80, about 110 after the next RTL change
+     - 0.40 to 0.55 pF
+   * - SRAMs
+     - A_CLK
+     - 3.80 fF
+     - 7
+     - 0.03 pF
+
+Gates cover 4,357 of the 4,922 registers. The routed clock wire has 0.11 fF
+per um at the typical corner (15.9 pF on 145 mm in release 1.1). A full leaf
+drives eight flops and about 92 um of wire, 23.5 + 10 = 34 fF.
+
+Power by level
+~~~~~~~~~~~~~~
+
+A clock net switches every cycle, so it costs C V^2 f, 173 uW per pF at
+1.2 V and 120 MHz (86 uW per pF on ``clk_axil``). The table puts each cell's
+switching power with the net it drives and splits it into the sinks' pins and
+the wire. Every row is measured from the sign-off's power table, for
+release 1.1 and for the tree that this section arrives at (R2 below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - internal
+     - pins driven
+     - wire driven
+     - total
+   * - release 1.1 (run 008), 733 leaves
+     - 1.04 mW
+     - 1.90 mW
+     - 0.89 mW
+     - 3.82 mW
+   * - release 1.1, 397 cells above the leaves
+     - 1.32 mW
+     - 1.85 mW
+     - 1.16 mW
+     - 4.34 mW
+   * - release 1.1, tree
+     - 2.36 mW
+     - 3.75 mW
+     - 2.05 mW
+     - 8.16 mW
+   * - R2, 702 leaves
+     - 0.71 mW
+     - 1.90 mW
+     - 0.90 mW
+     - 3.50 mW
+   * - R2, 269 cells above the leaves
+     - 1.13 mW
+     - 1.15 mW
+     - 1.06 mW
+     - 3.34 mW
+   * - R2, tree
+     - 1.83 mW
+     - 3.05 mW
+     - 1.96 mW
+     - 6.84 mW
+
+The flops' own pins (1.9 mW with the gates as the workload enables them) and
+most of the wire are fixed by the placement. What the tree itself decides is
+the size of its cells. In release 1.1 the tree builder aimed its leaves at
+84 ps of clock slew at the slow corner, so 558 of the 733 leaves were
+``sg13g2_inv_4``. Their inputs load the level above with 8.7 pF, 1.5 mW at
+the full clock rate, more than the leaves' own wire. The leaf cell follows
+from the leaf load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - input
+     - slew at 34 fF, slow / typical
+     - energy per cycle, internal and input, typical
+   * - ``sg13g2_inv_2``
+     - 5.7 fF
+     - 119 / 81 ps
+     - 0.014 pJ
+   * - ``sg13g2_inv_4``
+     - 11.2 fF
+     - 69 / 48 ps
+     - 0.027 pJ
+   * - ``sg13g2_buf_2``
+     - 2.6 fF
+     - 123 / 80 ps
+     - 0.024 pJ
+   * - ``sg13g2_buf_4``
+     - 3.7 fF
+     - 79 / 52 ps
+     - 0.042 pJ
+
+An inverter costs less than a buffer of the same drive, because a buffer's
+first stage switches inside the cell. ``sg13g2_inv_2`` drives a full leaf
+within 120 ps at the slow corner, so we aim the leaves at 150 ps there. That
+gave 86 ps at the typical corner (R2 below), against the sign-off's limit of
+150 ps. ``sg13g2_inv_1`` would give 222 ps at the slow corner and 147 ps at
+the typical one, at the limit. On 700 leaves the change from ``inv_4`` to
+``inv_2`` saves about 0.4 mW inside the leaves and 0.7 mW on their inputs.
+
+Cells, fanout and wire per level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's Liberty limits every pin to a fanout of eight, clock nets too, so
+eight sinks bind a leaf and eight loads any net above it. The minimum is one
+leaf per eight registers of each gate and of the ungated rest, 651 leaves,
+where the tree has 702. A wider cluster would fill leaves that gates leave
+partly empty, and buys nothing back because a leaf costs about as much as
+90 um of its own wire. The trunk needs no repeaters of its own, since its
+longest nets (up to 1.3 mm on level 5) are driven by ``sg13g2_buf_16``. The
+``clk_core`` tree as built with the leaf aim of 150 ps (run R2 below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - mean fanout
+     - wire
+     - main cells
+   * - 1 to 5
+     - 24, of them 2 gates
+     - 1.0 to 5.1
+     - 15.7 mm
+     - ``inv_8``, ``inv_16``, ``buf_8``, ``buf_16``
+   * - 6 to 7
+     - 142, of them 72 gates
+     - 1.5 to 1.8
+     - 21.4 mm
+     - ``buf_8`` after each gate, ``buf_1`` for delay
+   * - 8
+     - 156, of them 3 gates
+     - 4.4
+     - 33.8 mm
+     - ``inv_4``, ``inv_8``, ``inv_2``
+   * - 9 to 10, mostly leaves
+     - 683, of them 3 gates
+     - 6.9 to 7.0
+     - 65.9 mm
+     - ``inv_2``, ``inv_4``
+
+``clk_axil`` has 26 leaves under four ``inv_16`` and one ``buf_16``, behind a
+chain of 15 ``sg13g2_buf_8`` that delays it to the core tree's mean (0.08 mW).
+
+Clock gates
+~~~~~~~~~~~
+
+The placer puts each gate near its registers, a median of 9 um from their
+centroid (largest 250 um). ``sg13g2_slgcp_1`` gives 228 ps of slew into 34 fF
+at the slow corner, so each gate drives one cell beside it, which is the root
+of the gate's own subtree (``sg13g2_buf_8`` for a pipeline stage, ``inv_2``
+or ``inv_4`` for a table entry). Three gates of two registers or fewer drive
+them directly. The gated registers of one pipeline stage spread over 300 to
+1,000 um of the lane, and the frame control's over 2,074 um, so most of the
+wire under a gate is set by the placement. Moving a gate to its centroid
+after the tree would save at most a few mm of wire.
+Copies of a gate near each group would carry the ungated clock that far
+instead, which gains nothing for the stage gates, enabled in most cycles, and
+costs for the table's gates, which are off between writes.
+
+About 25 more gates (stage gates qualified with valid bits, and register-bank
+gates on ``clk_axil``) keep this plan. Each adds one subtree root and at most
+one partly filled leaf, about 4% more leaves. A gate level in ``clk_axil``
+delays that tree by about 0.3 ns at the slow corner, which shortens its chain
+of balance buffers by about three.
+
+Skew for hold
+~~~~~~~~~~~~~
+
+The shortest path between registers is a scan hop from Q to the next flop's
+SCD. At the fast corner its clock to Q is 0.15 ns and the hold time of SCD
+is about -0.09 ns, so with 50 ps of uncertainty it tolerates 0.19 ns of
+capture clock after launch clock. The 5% derates take up to 0.08 ns of that
+where two neighbours share only the root of the tree (0.8 ns of insertion
+each), which leaves 0.11 ns. We therefore hold the skew at the flops to
+0.10 ns at the fast corner, so that no scan hop needs a hold buffer for skew
+alone. The port paths count from the mean register arrival, and the
+sign-off holds their registers within 2% of the period or 300 ps of that
+mean. The tree builder's own skew bound stays at 0.1 ns, and the clock tree
+stage stops above 0.30 ns within a clock at the slow or fast corner.
+
+Trials
+~~~~~~
+
+Each trial changed one setting, from C3 on beside the leaf aim, and was
+judged at the clock tree stage by the layout tool's power estimate, which
+reads 8 to 10% above the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change from release 1.1
+     - tree power, estimate
+     - skew at flops, slow / fast
+     - result
+   * - C0
+     - none
+     - 8.83 mW
+     - 0.270 / 0.189 ns
+     - reference
+   * - C1
+     - leaf aim 130 ps
+     - 8.18 mW
+     - 0.265 / 0.146 ns
+     - 220 of 735 leaves ``inv_2``
+   * - C2
+     - leaf aim 150 ps
+     - 7.50 mW
+     - 0.144 / 0.112 ns
+     - taken, routed as R1 and R2
+   * - C3
+     - 130 ps, leaves of ``inv_2`` only
+     - 8.13 mW
+     - 0.129 / 0.107 ns
+     - clusters split to 4.1 sinks, 1,752 cells
+   * - C4
+     - 150 ps, root of ``sg13g2_buf_16``
+     - none
+     - 0.313 ns slow
+     - stage limit of 0.30 ns broken
+   * - C5
+     - 150 ps, cluster diameter 150 um
+     - 7.65 mW
+     - 0.185 / 0.132 ns
+     - 757 leaves, more power
+   * - C6
+     - 150 ps, skew bound 0.15 ns
+     - 7.58 mW
+     - 0.134 / 0.077 ns
+     - no gain in power
+   * - C7
+     - 150 ps set as the constraints' clock transition limit
+     - 8.93 mW
+     - 0.189 / 0.121 ns
+     - aim held at 115.5 ps
+   * - C8
+     - 150 ps, inverters only
+     - none
+     - 0.436 ns slow
+     - stage limit of 0.30 ns broken
+
+R1 routed C2 to the final database. There the SRAM clock buffers had gathered
+on one trunk net, which then drove nine pins and failed the sign-off's
+fanout limit. The SRAM move now passes over a full net for the one above it,
+and the clock tree stage stops on any clock net over the limit
+(``make cts-fanout-bad`` shows it). R2 is C2 with that fix, the committed
+settings, routed and checked by the sign-off's power, slack, clocks and
+electrical checks, which all passed.
+
+Results
+~~~~~~~
+
+Release 1.1 (run 008) against R2, insertion delays and skew from
+``make clock-tree-report`` on each routed database, power from each one's
+sign-off power table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - release 1.1
+     - R2
+   * - ``clk_core`` insertion at flops, min / mean / max
+     - slow
+     - 1.525 / 1.596 / 1.727 ns
+     - 1.715 / 1.802 / 1.897 ns
+   * -
+     - typical
+     - 0.981 / 1.039 / 1.153 ns
+     - 1.098 / 1.155 / 1.224 ns
+   * -
+     - fast
+     - 0.677 / 0.725 / 0.827 ns
+     - 0.746 / 0.788 / 0.845 ns
+   * - ``clk_axil`` insertion, mean
+     - slow, typical, fast
+     - 1.662, 1.057, 0.736 ns
+     - 1.845, 1.171, 0.813 ns
+   * - skew at flops (``clk_core``)
+     - slow, typical, fast
+     - 0.203, 0.172, 0.150 ns
+     - 0.181, 0.126, 0.099 ns
+   * - skew at the SRAMs
+     - slow, typical, fast
+     - 0.340, 0.255, 0.203 ns
+     - 0.478, 0.305, 0.206 ns
+   * - SRAMs ahead of the mean flop
+     - slow
+     - 0.79 to 1.13 ns
+     - 0.75 to 1.23 ns
+   * - tree power
+     - typical
+     - 8.16 mW
+     - 6.84 mW
+   * - clock gates
+     - typical
+     - 0.29 mW
+     - 0.30 mW
+   * - sign-off clock power, total power
+     - typical
+     - 8.45 mW, 54.46 mW
+     - 7.13 mW, 52.91 mW
+   * - tree cells, leaves, depth of ``clk_core``
+     -
+     - 1,130, 733, 13
+     - 971, 702, 10
+   * - clock wire
+     -
+     - 145.3 mm
+     - 140.9 mm
+   * - largest clock slew at a register
+     - typical
+     - 54 ps
+     - 86 ps
+   * - hold slack, functional / shift
+     - fast
+     - +0.090 / +0.023 ns
+     - +0.083 / +0.069 ns
+   * - setup slack, functional
+     - slow
+     - +1.147 ns
+     - +1.263 ns
+   * - hold buffers, standard cells
+     -
+     - 348, 39,052
+     - 230, 38,780
+
+The tree lost 1.32 mW (16%) and the block 1.55 mW (2.8%). The leaves'
+internal power fell by 0.33 mW and the pins that the level above drives by
+0.70 mW, as derived. The smaller cells add about 0.2 ns of insertion at the
+slow corner, which the port budgets do not see because they count from the
+mean arrival. The smaller skew at the fast corner took 118 hold buffers out.
+The back end from the clock tree to the final database, with extraction and
+the six timing sessions, takes about 2.5 minutes on four threads, and the
+sign-off's power check about 2.5 minutes more.
+
+The whole sign-off and the project's other checks have not run on R2. Only
+the four checks named above ran, and ``make clock-window``, which passed
+(``clk_axil`` may arrive 0.183 ns later or 0.243 ns earlier than
+``clk_core`` at the fast corner, 0.100 ns required). R2 is not a release.
+
 Size
 ----
 
