@@ -91,6 +91,8 @@ def main():
 
     save = kdb.SaveLayoutOptions()
     save.format = "GDS2"
+    # No time stamps, so that the same layout always gives the same file.
+    save.gds2_write_timestamps = False
     save.add_cell(top.cell_index())
     layout.write(arguments.out, save)
 
