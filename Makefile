@@ -288,7 +288,8 @@ ci:
 # chain, the four-state reset check, the clock trees with their power, the
 # skew that the clock crossings tolerate, the scan-enable tree in shift, the
 # register file's gating and read path, the gating of the register bank and
-# its shadows, the clock gate pulses and SRAM enables of the bench runs, the
+# its shadows, the clock gate pulses and SRAM enables of the bench runs with
+# the timing of every gate's enable, the
 # power of the workload and sensor-rate runs by class and unit against their
 # targets, the supply at the SoC's crossings with its current density, the
 # hand-off views and the integration trial of the abstract, each with its bad
@@ -310,7 +311,7 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
 	$(MAKE) register-gating register-gating-bad || status=1; \
-	$(MAKE) gating-audit gating-audit-bad || status=1; \
+	$(MAKE) gating-audit gating-audit-bad gate-enable-slack gate-enable-slack-bad || status=1; \
 	$(MAKE) power-split power-split-bad || status=1; \
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \

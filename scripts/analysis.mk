@@ -6,7 +6,7 @@ ANALYSIS_DIR ?= $(FLOW_DIR)/analysis
 SIGNOFF_DIR  ?= build/signoff
 ROUTED_DEF   := $(FLOW_DIR)/final/final.def
 
-.PHONY: ir-crossings ir-crossings-bad current-density current-density-bad table-gating table-gating-bad \
+.PHONY: gate-enable-slack gate-enable-slack-bad ir-crossings ir-crossings-bad current-density current-density-bad table-gating table-gating-bad \
         register-gating register-gating-bad table-read-timing table-read-timing-bad picture-routed model-port-slack
 
 # STATIC DROP AT THE SOC'S CROSSINGS
@@ -145,5 +145,27 @@ $(PICTURE_ROUTED_DIR)/routed.png: $(ROUTED_DEF) flow/picture_routed.tcl
 	PICTURE_ROUTED_DIR=$(PICTURE_ROUTED_DIR) QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(THREADS) -no_splash -exit flow/picture_routed.tcl > $(PICTURE_ROUTED_DIR)/picture.log 2>&1
 	test -s $@
+
+# CLOCK GATE ENABLES
+# Worst setup and hold at the enable of every clock gate, read from the
+# sign-off's own timing tables in both modes at every corner.
+GATE_ENABLE_DIR   := $(ANALYSIS_DIR)/gate_enable
+GATE_ENABLE_CHECK  = python3 scripts/gate_enable_slack.py --def $(ROUTED_DEF) --cell 'sg13g2_.*lgcp.*' \
+                     --modes func shift --corners slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+gate-enable-slack: $(ROUTED_DEF)
+	mkdir -p $(GATE_ENABLE_DIR)
+	$(GATE_ENABLE_CHECK) --timing $(SIGNOFF_DIR)/timing > $(GATE_ENABLE_DIR)/gate_enable.rpt; \
+	  status=$$?; cat $(GATE_ENABLE_DIR)/gate_enable.rpt; exit $$status
+
+# The check must stop on a table that has lost one gate's rows.
+gate-enable-slack-bad: $(ROUTED_DEF)
+	rm -rf $(GATE_ENABLE_DIR)/bad && mkdir -p $(GATE_ENABLE_DIR)/bad
+	cp -r $(SIGNOFF_DIR)/timing/func $(SIGNOFF_DIR)/timing/shift $(GATE_ENABLE_DIR)/bad/
+	sed -i -f tests/cases/gate_enable_missing.sed $(GATE_ENABLE_DIR)/bad/func/typ_1p20V_25C/sta.tsv
+	! $(GATE_ENABLE_CHECK) --timing $(GATE_ENABLE_DIR)/bad > $(GATE_ENABLE_DIR)/bad/result.rpt
+	cat $(GATE_ENABLE_DIR)/bad/result.rpt
+	grep -q 'GATE ENABLE SLACK FAIL: .*typ_1p20V_25C/sta.tsv: 1 gates without a setup slack, such as u_regbank.u_read_gate.u_cell' \
+	  $(GATE_ENABLE_DIR)/bad/result.rpt
 
 .DEFAULT_GOAL := $(analysis_default_goal)
