@@ -12,6 +12,7 @@ CTS_TOOL_OPTIONS ?=
 CTS_DIR          := $(FLOW_DIR)/cts
 REPAIR_DIR       := $(FLOW_DIR)/repair
 GROUTE_DIR       := $(FLOW_DIR)/global_route
+RECOVER_DIR      := $(FLOW_DIR)/recover_power
 DROUTE_DIR       := $(FLOW_DIR)/detail_route
 FILL_DIR         := $(FLOW_DIR)/fill
 FINAL_DIR        := $(FLOW_DIR)/final
@@ -31,7 +32,7 @@ LABEL_DATATYPE := 25
 
 export BACKEND_START CTS_TOOL_OPTIONS
 
-.PHONY: cts repair global-route detail-route fill final gds clock-report
+.PHONY: cts repair global-route recover-power detail-route fill final gds clock-report
 
 # CLOCK TREE
 cts: $(CTS_DIR)/cts.odb
@@ -69,11 +70,24 @@ $(GROUTE_DIR)/global_route.odb: $(KEY_DIR)/global_route
 	$(call check_pnr_log,$(GROUTE_DIR)/global_route.log)
 	cat $(GROUTE_DIR)/summary.rpt
 
+# POWER RECOVERY
+recover-power: $(RECOVER_DIR)/recover_power.odb
+
+$(KEY_DIR)/recover_power: $(GROUTE_DIR)/global_route.odb FORCE
+	@$(KEY) $@ $(GROUTE_DIR)/global_route.odb flow/recover_power.tcl $(BACKEND_COMMON) -- $(THREADS)
+
+$(RECOVER_DIR)/recover_power.odb: $(KEY_DIR)/recover_power
+	rm -rf $(RECOVER_DIR) && mkdir -p $(RECOVER_DIR)
+	$(call timed,$(RECOVER_DIR),$(call run_pnr,flow/recover_power.tcl,$(RECOVER_DIR)/recover_power.log))
+	$(call check_pnr_log,$(RECOVER_DIR)/recover_power.log)
+	paste $(RECOVER_DIR)/sizes_before.rpt $(RECOVER_DIR)/sizes_after.rpt
+	cat $(RECOVER_DIR)/summary.rpt
+
 # DETAILED ROUTE
 detail-route: $(DROUTE_DIR)/detail_route.odb
 
-$(KEY_DIR)/detail_route: $(GROUTE_DIR)/global_route.odb FORCE
-	@$(KEY) $@ $(GROUTE_DIR)/global_route.odb flow/detail_route.tcl $(BACKEND_COMMON) -- $(THREADS)
+$(KEY_DIR)/detail_route: $(RECOVER_DIR)/recover_power.odb FORCE
+	@$(KEY) $@ $(RECOVER_DIR)/recover_power.odb flow/detail_route.tcl $(BACKEND_COMMON) -- $(THREADS)
 
 $(DROUTE_DIR)/detail_route.odb: $(KEY_DIR)/detail_route
 	rm -rf $(DROUTE_DIR) && mkdir -p $(DROUTE_DIR)

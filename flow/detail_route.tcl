@@ -1,5 +1,5 @@
 set clock_tree_built 1
-set stage_input $::env(FLOW_DIR)/global_route/global_route.odb
+set stage_input $::env(FLOW_DIR)/recover_power/recover_power.odb
 source flow/open_backend.tcl
 set out_dir $flow_dir/detail_route
 file mkdir $out_dir
