@@ -46,9 +46,31 @@ write_sizes $out_dir/sizes_before.rpt
 # repair at global route leaves many cells larger than they need to be. They
 # are sized down here. A recovery before global routing was undone by that
 # repair.
+# Drivers of SRAM inputs keep their size. Those pins have the tightest slew
+# limit on the die, and a smaller driver of A_MEN missed it at sign-off.
 set recover_margin 0.0
+set macro_drivers {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+        dict set macro_drivers [[$driver getInst] getName] 1
+      }
+    }
+  }
+}
+foreach name [dict keys $macro_drivers] {
+  set_dont_touch [get_cells $name]
+}
 global_route -start_incremental
 repair_timing -recover_power 100 -setup_margin $recover_margin
+foreach name [dict keys $macro_drivers] {
+  unset_dont_touch [get_cells $name]
+}
+puts "kept the size of [dict size $macro_drivers] drivers of SRAM inputs"
 
 # DOWNSIZE BY SLACK
 # Each larger cell that the recovery kept is tried at drive 1, and stays there
