@@ -340,6 +340,16 @@ Hand-off views
 ``handoff/`` of the flow's build folder (``build/flow/handoff`` by default),
 and then checks them.
 
+Each release commits its text views in ``views/``: the LEF abstract, the
+timing model of each corner, both SDCs and the pin order. ``make
+release-views`` copies them from a build whose hand-off check passed, with
+``views/MANIFEST.tsv``, which gives the size and SHA-256 of every view. The
+GDS, the netlist and the SPEF are listed in the manifest but not committed,
+because the GDS holds the kit's SRAM layouts and the project commits no
+netlists or parasitics. The GDS is written without time stamps, so its hash
+names the layout. The sign-off's ``rebuilt`` check holds each committed view
+equal to the one that the release build writes.
+
 .. list-table::
    :header-rows: 1
 
