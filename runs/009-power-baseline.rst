@@ -408,6 +408,68 @@ Of the cells without a unit in their name, 31,451 took the unit they drive,
 1,056 clock buffers had every sink in one unit, 74 did not, 129 took the
 unit of their drivers and 22 that of their ports.
 
+Bubble pulses and SRAM enables
+------------------------------
+
+The gating audit (``make gating-audit-measure``, on the release 1.1 RTL)
+runs the bench in the simulator with probes on every clock gate and SRAM. A
+stage's pulse is needless when the stage it loads from holds no valid pixel,
+and an SRAM enable is needless when no later output uses the access, traced
+from the macro's pins through the capture flops to the slot that uses the
+word. Shares are of all core cycles (7,277 in the workload run, 3,903 in the
+paced run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate, the same in both lanes
+     - workload, needless pulses
+     - paced, needless pulses
+   * - every front stage R1 to R5 and back stage R1 to R11
+     - 3,181 (43.7%)
+     - 2,367 (60.7%)
+   * - noise-table read registers
+     - 29.3%
+     - 50.4%
+   * - level memory stage registers
+     - 27.6%
+     - 24.1%
+   * - level hold register
+     - 42.2%
+     - 29.5%
+   * - level window
+     - 14.1%
+     - 9.8%
+   * - level SRAM capture
+     - 7.0%
+     - 4.9%
+   * - each line-window capture
+     - 3.5%
+     - 2.5%
+   * - arriving pair, shadows
+     - 0
+     - 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - workload: enabled, reads, writes, needless
+     - paced: enabled, reads, writes, needless
+   * - each of the six line-window macros
+     - 2,304, 1,280, 1,024, 256 (11.1%)
+     - 864, 480, 384, 96 (11.1%)
+   * - level memory
+     - 4,608, 2,560, 2,048, 512 (11.1%)
+     - 1,728, 960, 768, 192 (11.1%)
+
+Every needless SRAM enable is a read in rows 0 and 1 of a frame, which have
+no back half, and every write is needed. The bench's frames are small (8
+rows, 256 pixels wide in the workload and 128 in the paced run), so rows 0
+and 1 and the blanking weigh more here than in a 1080-row frame. The stage
+gates open on every advancing edge, which is why the lanes' clock power does
+not move between the two runs.
+
 What the figures show
 ---------------------
 
