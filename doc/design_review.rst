@@ -7,7 +7,8 @@ the fixes. A second reading of the plan gave the findings R1 to R5, and a
 reading of the signed-off design (RTL, documents and bench) gave R6 to R9,
 which changed the RTL after freeze. A reading of the release 1.0 hand-off
 views, constraints and records gave I1 to I6, which changed no RTL and no
-layout.
+layout. A reading of release 1.1's power gave P1 to P7, which changed the RTL
+for power alone (release 1.2). Each RTL change there names its power gain.
 
 .. list-table::
    :header-rows: 1
@@ -238,3 +239,78 @@ layout.
      - Both cell counts with their sources, the figures corrected, and a
        section on metal fill in the integration notes.
      - reading of the README, notes and records
+   * - P1
+     - Release 1.1 drew 54.46 mW at the workload, with no split by class or
+       unit and no figure at sensor rate, so no change could be aimed or
+       judged.
+     - medium
+     - The sign-off's own power check also runs on the paced run, and a
+       script splits each table by class and by unit, failing on an
+       instance it cannot place. Release 1.1 gave 45.82 mW at sensor rate.
+       The gating audit measured that every stage clock pulsed on 43.7% of
+       the workload's cycles and 60.7% of the paced run's with no valid pixel
+       there, and that 11.1% of every SRAM's enables read rows 0 and 1,
+       which no output uses.
+     - ``make power-split`` and its bad inputs, ``make gating-audit``
+       (run 009)
+   * - P2
+     - Every stage clock gate opened on ``advance``, the not-full flag of the
+       output slice, so a stage clocked in every cycle whether or not it held
+       a pixel, and the SRAMs were read in rows that have no back half.
+     - high
+     - Each stage gate takes the valid bit of the pixel that the stage
+       loads, the noise table's read registers are split into a front and a
+       back gate, the level pipe, window and ghost pipe follow their
+       valids, the stream slices load only a beat that moves, and the line
+       and level SRAMs are not read in rows 0 and 1. No cycle was added.
+       Gain: 13.46 mW at the workload (41.00 against 54.46 mW with P3 and P4)
+       and 15.5 mW at sensor rate, most of it in flops and SRAMs.
+     - ``make gating-audit`` and its bad input (zero needless pulses and
+       SRAM enables outside three stated residues),
+       ``make gate-enable-slack``, bench and latency figures (run 010)
+   * - P3
+     - The register bank had no clock gate, so its 176 flops clocked on
+       every bus edge.
+     - medium
+     - Each staging register, or group written together, has a gate on
+       ``clk_axil`` that opens on its accepted write or in reset, and the
+       read data on a read handshake. Eight handshake and request flops stay
+       on the free clock. The shadows load only at a frame start. Gain:
+       about 0.4 mW.
+     - ``make register-gating`` and its bad input, ``make gating-audit``
+   * - P4
+     - The clock tree was built for 84 ps of slew at its leaves, so most
+       leaves were ``sg13g2_inv_4`` and the level above them drove 8.7 pF
+       for nothing the timing needed.
+     - medium
+     - The plan derives the tree from its loads and power. Leaves aim at
+       150 ps, which ``sg13g2_inv_2`` meets with a full cluster of eight,
+       the skew target comes from the shortest scan hop's hold, and the
+       clock tree stage stops on a net over the fanout limit.
+     - ``make clock-tree-report`` and its bad input, ``make cts-fanout-bad``
+   * - P5
+     - Timing repair on global routes, which read 0.6 to 0.8 ns worse than
+       sign-off, left hundreds of cells above their smallest drive.
+     - low
+     - A recovery stage after global routing sizes cells down where setup
+       allows and keeps every driver of an SRAM input. It gains little,
+       because the flops' clock pins and the SRAMs draw most of the power.
+     - ``recover-power`` stage; setup and hold in the sign-off (run 010)
+   * - P6
+     - The layout tool reported metal on three line-macro supply pins as
+       joined to no source.
+     - low
+     - Not an open: the 64 short ``VDD!`` bars of those macros reach the
+       four long ones through the macro's own Metal3, about 2 mV at most.
+       The grid is unchanged.
+     - ``make picture-macro-supply`` (*Parrotlet-HDR design plan*,
+       Line-macro supply pins)
+   * - P7
+     - No release carried the views that the SoC takes, so a tag could not
+       be checked against them.
+     - medium
+     - ``views/`` holds the LEF abstract, both SDCs, the pin order and the
+       Liberty of each corner, with a manifest of every view's size and
+       SHA-256, the GDS, netlist and SPEF included. The netlist is listed,
+       not committed, as the project commits no netlists.
+     - the sign-off's ``rebuilt`` check

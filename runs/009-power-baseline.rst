@@ -411,7 +411,8 @@ unit of their drivers and 22 that of their ports.
 Bubble pulses and SRAM enables
 ------------------------------
 
-The gating audit (``make gating-audit-measure``, on the release 1.1 RTL)
+The gating audit (``make gating-audit-measure`` of commit 6529f15, whose gate
+table matches the release 1.1 RTL)
 runs the bench in the simulator with probes on every clock gate and SRAM. A
 stage's pulse is needless when the stage it loads from holds no valid pixel,
 and an SRAM enable is needless when no later output uses the access, traced
