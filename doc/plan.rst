@@ -726,15 +726,15 @@ The sinks' clock pins at the typical corner, from the kit's Liberty:
    * - clock gates (``sg13g2_slgcp_1``)
      - CLK
      - 4.98 fF
-     - 80, about 110 after the next RTL change
-     - 0.40 to 0.55 pF
+     - 106 (80 in release 1.1)
+     - 0.53 pF
    * - SRAMs
      - A_CLK
      - 3.80 fF
      - 7
      - 0.03 pF
 
-Gates cover 4,357 of the 4,922 registers. The routed clock wire has 0.11 fF
+Gates cover 4,876 of the 4,924 registers (4,357 of 4,922 in release 1.1). The routed clock wire has 0.11 fF
 per um at the typical corner (15.9 pF on 145 mm in release 1.1). A full leaf
 drives eight flops and about 92 um of wire, 23.5 + 10 = 34 fF.
 
@@ -886,11 +886,11 @@ Copies of a gate near each group would carry the ungated clock that far
 instead, which gains nothing for the stage gates, enabled in most cycles, and
 costs for the table's gates, which are off between writes.
 
-About 25 more gates (stage gates qualified with valid bits, and register-bank
-gates on ``clk_axil``) keep this plan. Each adds one subtree root and at most
-one partly filled leaf, about 4% more leaves. A gate level in ``clk_axil``
-delays that tree by about 0.3 ns at the slow corner, which shortens its chain
-of balance buffers by about three.
+Release 1.2 added 26 gates (the stage gates split by valid bit, the stream
+slices' gates and 14 register-bank gates on ``clk_axil``) and kept this
+plan. Each added one subtree root and at most one partly filled leaf. The
+gate level in ``clk_axil`` delays that tree, so its chain of balance buffers
+fell from 15 to 6 ``sg13g2_buf_8``.
 
 Skew for hold
 ~~~~~~~~~~~~~
@@ -1064,10 +1064,54 @@ The back end from the clock tree to the final database, with extraction and
 the six timing sessions, takes about 2.5 minutes on four threads, and the
 sign-off's power check about 2.5 minutes more.
 
-The whole sign-off and the project's other checks have not run on R2. Only
-the four checks named above ran, and ``make clock-window``, which passed
-(``clk_axil`` may arrive 0.183 ns later or 0.243 ns earlier than
-``clk_core`` at the fast corner, 0.100 ns required). R2 is not a release.
+R2 ran with the release 1.1 RTL and was not a release. Release 1.2 (run 010)
+has the same settings with the new gates and the power recovery stage. The
+whole sign-off and every project check passed on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - corner
+     - release 1.2
+   * - ``clk_core`` insertion at flops, min / mean / max
+     - slow
+     - 1.545 / 1.673 / 1.793 ns
+   * -
+     - typical
+     - 0.969 / 1.054 / 1.124 ns
+   * -
+     - fast
+     - 0.656 / 0.711 / 0.759 ns
+   * - ``clk_axil`` insertion, mean
+     - slow, typical, fast
+     - 1.625, 1.025, 0.691 ns
+   * - skew at flops (``clk_core``)
+     - slow, typical, fast
+     - 0.248, 0.155, 0.103 ns
+   * - SRAMs ahead of the mean flop
+     - slow
+     - 0.91 to 0.99 ns
+   * - tree power, clock gates
+     - typical, workload run
+     - 4.54 mW, 0.29 mW
+   * - tree cells
+     -
+     - 1,075 (1,066 on ``clk_core``, 115 on ``clk_axil`` with 106 gates
+       counted apart)
+   * - clock wire
+     -
+     - 153.3 mm
+   * - hold slack, functional / shift
+     - fast
+     - +0.055 / +0.054 ns
+
+The tree's power fell further than in R2, from 6.84 to 4.54 mW, because the
+gates now close in every bubble, and the buffers under a closed gate stop with
+it. The skew at the flops came out 3 ps over the 0.10 ns aim at the fast
+corner. The worst hold in the sign-off is an input path into a stream slice
+(+0.054 ns), not a scan hop. ``make clock-window`` gives 0.235 ns later or
+0.177 ns earlier at the fast corner, against 0.100 ns required.
 
 Size
 ----
