@@ -263,8 +263,9 @@ for power alone (release 1.2). Each RTL change there names its power gain.
        back gate, the level pipe, window and ghost pipe follow their
        valids, the stream slices load only a beat that moves, and the line
        and level SRAMs are not read in rows 0 and 1. No cycle was added.
-       Gain: 13.46 mW at the workload (41.00 against 54.46 mW with P3 and P4)
-       and 15.5 mW at sensor rate, most of it in flops and SRAMs.
+       Gain, with P3 and release 1.1's tree settings: 11.95 mW at the
+       workload (54.46 to 42.51 mW) and 14.22 mW at sensor rate (45.82 to
+       31.60 mW), most of it in flops, tree and SRAMs (run 010, steps).
      - ``make gating-audit`` and its bad input (zero needless pulses and
        SRAM enables outside three stated residues),
        ``make gate-enable-slack``, bench and latency figures (run 010)
@@ -276,7 +277,8 @@ for power alone (release 1.2). Each RTL change there names its power gain.
        ``clk_axil`` that opens on its accepted write or in reset, and the
        read data on a read handshake. Eight handshake and request flops stay
        on the free clock. The shadows load only at a frame start. Gain:
-       about 0.4 mW.
+       0.44 mW at the workload, the register bank falling from 0.58 to
+       0.14 mW (run 010).
      - ``make register-gating`` and its bad input, ``make gating-audit``
    * - P4
      - The clock tree was built for 84 ps of slew at its leaves, so most
@@ -286,15 +288,19 @@ for power alone (release 1.2). Each RTL change there names its power gain.
      - The plan derives the tree from its loads and power. Leaves aim at
        150 ps, which ``sg13g2_inv_2`` meets with a full cluster of eight,
        the skew target comes from the shortest scan hop's hold, and the
-       clock tree stage stops on a net over the fanout limit.
+       clock tree stage stops on a net over the fanout limit. Gain: 1.6 mW
+       at the workload and 1.3 mW at sensor rate on the gated design, and
+       the tree fell from 8.16 mW in release 1.1 to 4.54 mW (run 010).
      - ``make clock-tree-report`` and its bad input, ``make cts-fanout-bad``
    * - P5
      - Timing repair on global routes, which read 0.6 to 0.8 ns worse than
        sign-off, left hundreds of cells above their smallest drive.
      - low
      - A recovery stage after global routing sizes cells down where setup
-       allows and keeps every driver of an SRAM input. It gains little,
-       because the flops' clock pins and the SRAMs draw most of the power.
+       allows and keeps every driver of an SRAM input. It gains about
+       0.2 mW, within the spread between layouts, because the flops' clock
+       pins and the SRAMs draw most of the power. Setup at slow stays at
+       +1.091 ns, above the +0.417 ns kept for later ECOs.
      - ``recover-power`` stage; setup and hold in the sign-off (run 010)
    * - P6
      - The layout tool reported metal on three line-macro supply pins as
