@@ -297,9 +297,10 @@ for power alone (release 1.2). Each RTL change there names its power gain.
        sign-off, left hundreds of cells above their smallest drive.
      - low
      - A recovery stage after global routing sizes cells down where setup
-       allows and keeps every driver of an SRAM input. It gains about
-       0.2 mW, within the spread between layouts, because the flops' clock
-       pins and the SRAMs draw most of the power. Setup at slow stays at
+       allows and keeps every driver of an SRAM input. It gained 0.24 mW
+       on release 1.1's layout. On release 1.2 the layouts with and without
+       it differ by 0.1 mW either way, within the spread between layouts,
+       because the flops' clock pins and the SRAMs draw most of the power. Setup at slow stays at
        +1.091 ns, above the +0.417 ns kept for later ECOs.
      - ``recover-power`` stage; setup and hold in the sign-off (run 010)
    * - P6
