@@ -537,6 +537,12 @@ of those of the noise table.
   the south edge next to their pins, and the level memory's logic along the
   memory's pin edge and in the Y channel.
 
+The figure and the table are release 1.0's. In release 1.2 (run 010, ``make
+picture-units``) the halves keep their sides, each front half wholly in the
+west and 3 to 10% of each back half there, but the noise table moved west
+under the X pair (centroid 354, 436 um) and the front halves moved east to
+638 and 936 um. Setup closed at +1.091 ns with that placement.
+
 Timing closed with this placement (setup slack +1.147 ns at the slow corner,
 run 007), and the flow sets no placement guides. We tried guides on copies
 of the release database, with the layout tool's regions, which act as

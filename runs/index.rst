@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 010
+     - State the power recovery's gain on each layout in the design review (1b8b70d)
+     - GDS, the whole sign-off under the release bars and every project check from a clean checkout, SIGNOFF PASS
+     - 1.091
+     - 0.000
+     - 0.054 (0.055 in func)
+     - 0
+     - 0
+     - 3.001
+     - release 1.2: 41.005 mW workload, 30.41 mW paced
    * - 009
      - Split the sign-off's power by cell class and by unit of the design (9a838af)
      - power of the release 1.1 layout at the workload and paced runs, split by class and unit; no layout change
