@@ -1,84 +1,10 @@
-include = "signoff/parrotlet_hdr.limits.toml"
+include = "signoff/parrotlet_hdr_common.toml"
 design = "design.json"
-related_clocks = [["clk_core", "clk_axil"]]
 
 [files]
 synth = "build/flow/synth/synth.v"
 def = "build/flow/final/final.def"
 gds = "build/flow/gds/parrotlet_hdr.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/parrotlet_hdr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/parrotlet_hdr_shift.sdc"]
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n"]
-modes = ["func"]
-reason = "asynchronous pin, released through the two-flop core reset synchronizer on clk_core and through a two-flop synchronizer on clk_axil whose output holds the register bus off"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_axil_n"]
-modes = ["func"]
-reason = "asynchronous pin, released through the two-flop register bus reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_axil_n"]
-modes = ["shift"]
-reason = "test mode bypasses both reset synchronizers, so the tester drives the resets as inputs timed to the shift clock"
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["axil_awprot", "axil_arprot"]
-reason = "the register bus ignores the protection bits"
-
-[[allow]]
-what = "unread_input"
-names = ["axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
-reason = "no register holds more than 20 bits, and bits not listed are ignored on write"
-
-[[allow]]
-what = "constant_output"
-names = ["axil_bresp[0]", "axil_rresp[0]"]
-reason = "every response is OKAY or SLVERR, so the low bit is always 0"
-
-[[allow]]
-what = "constant_output"
-names = ["axil_rdata[16]", "axil_rdata[17]", "axil_rdata[18]", "axil_rdata[19]", "axil_rdata[20]", "axil_rdata[21]", "axil_rdata[22]", "axil_rdata[23]", "axil_rdata[24]", "axil_rdata[25]", "axil_rdata[26]", "axil_rdata[27]", "axil_rdata[28]", "axil_rdata[29]", "axil_rdata[30]", "axil_rdata[31]"]
-reason = "no readable register has more than 16 bits, and bits not listed read as zero"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan, and the eight chains are stitched from scan_in to scan_out after detailed placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain to the other, open while the launching clock is low"
-
-# COVERAGE
-[[coverage.exclude]]
-module = "hdr_gain_update"
-text = ["if (radiance_sum[19]) begin", "end else if (radiance_sum[18]) begin", "assign updated_variance = variance_difference[18]"]
-reason = "the update's clamps cannot act: with K at most 4095/4096 the new radiance lies between the prior and the sample, and the new variance between zero and the prior"
 
 # RELEASE VIEWS
 # make release-views commits these copies of the hand-off views, and the
@@ -98,9 +24,3 @@ built = "build/flow/release_views/parrotlet_hdr_pins.csv"
 [[rebuilt]]
 committed = "views/parrotlet_hdr_*.lib"
 built = "build/flow/release_views/parrotlet_hdr_*.lib"
-
-# POWER
-# Release 1.2 is held 8 % below release 1.1's 54.46 mW at the workload.
-[[goal]]
-figure = "power_mw"
-max = 50.0
