@@ -36,6 +36,7 @@ GRID_DIR          := $(FLOW_DIR)/grid
 GLOBAL_DIR        := $(FLOW_DIR)/global_place
 NETLIST_DIR       := $(FLOW_DIR)/placed_netlist
 EQUIV_PLACED_DIR  := $(FLOW_DIR)/equiv_placed
+SPARES_DIR        := $(FLOW_DIR)/spares
 PLACED_DIR        := $(FLOW_DIR)/placed
 TIMING_DIR        := $(FLOW_DIR)/timing
 PICTURE_DIR       := $(FLOW_DIR)/picture
@@ -70,6 +71,7 @@ include scripts/clock_tree_report.mk
 include scripts/picture_units.mk
 include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
+include scripts/spare_cells.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
@@ -80,7 +82,7 @@ timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start
 # A failed step leaves no result behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all model signoff synth equiv floorplan scan grid global-place placed-netlist equiv-placed place timing picture \
+.PHONY: all model signoff synth equiv floorplan scan grid global-place spares placed-netlist equiv-placed place timing picture \
         check-floorplan check-floorplan-bad check-outline-bad check-constraints model-test signoff-bench signoff-early \
         ci ci-flow clean-flow FORCE
 FORCE:
@@ -180,11 +182,23 @@ $(EQUIV_PLACED_DIR)/passed: $(KEY_DIR)/equiv_placed
 	$(call timed,$(EQUIV_PLACED_DIR),$(call run_equiv,$(EQUIV_PLACED_DIR)/work,$(NETLIST_DIR)/global_place.v,$(SCAN_HELD_PORTS),$(SCAN_OUTPUT_PORTS)))
 	touch $@
 
+# SPARE CELLS
+spares: $(SPARES_DIR)/spares.odb
+
+$(KEY_DIR)/spares: $(GLOBAL_DIR)/global_place.odb FORCE
+	@$(KEY) $@ $(GLOBAL_DIR)/global_place.odb flow/spare_cells.tcl $(STAGE_COMMON) -- $(THREADS)
+
+$(SPARES_DIR)/spares.odb: $(KEY_DIR)/spares
+	rm -rf $(SPARES_DIR) && mkdir -p $(SPARES_DIR)
+	$(call timed,$(SPARES_DIR),$(call run_pnr,flow/spare_cells.tcl,$(SPARES_DIR)/spares.log))
+	$(call check_pnr_log,$(SPARES_DIR)/spares.log)
+	tail -n 24 $(SPARES_DIR)/spares.rpt
+
 # DETAILED PLACEMENT
 place: $(PLACED_DIR)/placed.odb
 
-$(KEY_DIR)/placed: $(GLOBAL_DIR)/global_place.odb FORCE
-	@$(KEY) $@ $(GLOBAL_DIR)/global_place.odb flow/detail_place.tcl $(STAGE_COMMON) -- $(THREADS)
+$(KEY_DIR)/placed: $(SPARES_DIR)/spares.odb FORCE
+	@$(KEY) $@ $(SPARES_DIR)/spares.odb flow/detail_place.tcl $(STAGE_COMMON) -- $(THREADS)
 
 $(PLACED_DIR)/placed.odb: $(KEY_DIR)/placed
 	rm -rf $(PLACED_DIR) && mkdir -p $(PLACED_DIR)
@@ -274,7 +288,8 @@ model-test:
 model:
 	python3 model/gen_cases.py
 
-ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floorplan-bad check-outline-bad signoff-early
+ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floorplan-bad check-outline-bad signoff-early \
+         spare-cells-placed spare-cells-placed-bad
 
 # Sub-makes keep this order under -j, and the first failure ends the run.
 ci:
@@ -311,6 +326,7 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) scan-enable-timing scan-enable-timing-bad || status=1; \
 	$(MAKE) table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
 	$(MAKE) register-gating register-gating-bad || status=1; \
+	$(MAKE) spare-cells spare-cells-bad || status=1; \
 	$(MAKE) gating-audit gating-audit-bad gate-enable-slack gate-enable-slack-bad || status=1; \
 	$(MAKE) power-split power-split-bad || status=1; \
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \

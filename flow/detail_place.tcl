@@ -1,4 +1,4 @@
-set stage_input $::env(FLOW_DIR)/global_place/global_place.odb
+set stage_input $::env(FLOW_DIR)/spares/spares.odb
 source flow/open_stage.tcl
 set out_dir $flow_dir/placed
 file mkdir $out_dir

@@ -53,11 +53,13 @@ proc clock_root {net} {
 
 # SCAN FLOPS
 # Every cell with a scan data input is a scan flop. Its domain is the clock
-# port at the root of its clock, through any clock gate.
+# port at the root of its clock, through any clock gate. Spare flops stay out
+# of the chains until a change puts them to use.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCD] eq "NULL" || [$master isBlock]} continue
+  if {[string match ${spare_prefix}_* [$inst getName]]} continue
   set clock_net [[$inst findITerm CLK] getNet]
   lappend flops [list $inst {*}[pin_location [$inst findITerm CLK]]]
   set domain($inst) [clock_root $clock_net]
@@ -459,6 +461,7 @@ foreach {iterm inverted} $sinks {
 }
 set scan_enable_pins 0
 foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} continue
   if {[[$inst getMaster] findMTerm SCE] ne "NULL"} {
     incr scan_enable_pins
   }

@@ -72,6 +72,27 @@ set scan_twins {
 set place_density   0.62
 set timing_driven   1
 
+# SPARE CELLS
+# Clusters of unused cells for metal-only changes, placed after global
+# placement in proportion to the logic. The mix follows the netlist's own.
+set spare_prefix            spare
+set spare_pitch             120.0  ;# bin edge, um
+set spare_min_logic         40     ;# a bin with fewer logic cells leans on its neighbours
+set spare_logic_per_cluster 400    ;# logic cells per cluster in a dense bin
+set spare_bound             135.0  ;# nearest spare of each type from any logic cell, um (Manhattan)
+set spare_spread            20.0   ;# a cluster's own extent once legalized, um
+set spare_cluster {
+  sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 1  sg13g2_nand3_1 1
+  sg13g2_xor2_1 1  sg13g2_xnor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 2  sg13g2_mux2_1 1  sg13g2_buf_2 1  sg13g2_buf_8 1
+  sg13g2_sdfrbpq_1 1  sg13g2_tiehi 1
+}
+set spare_tie_low       sg13g2_tielo
+set spare_tie_low_pin   L_LO
+set spare_tie_fanout    8      ;# the kit's Liberty fanout limit
+set spare_cluster_width 24.0   ;# um, about five rows of cells
+set spare_cluster_rows  5
+
 # ROUTING LAYERS
 # Metal1 carries the rails and the cell pins, so signal routing starts on Metal2.
 set signal_layers {Metal2 Metal5}

@@ -1,0 +1,325 @@
+set stage_input $::env(FLOW_DIR)/global_place/global_place.odb
+source flow/open_stage.tcl
+set out_dir $flow_dir/spares
+file mkdir $out_dir
+
+proc microns {value} {
+  expr {$value / double($::dbu)}
+}
+
+proc to_dbu {value} {
+  expr {round($value * $::dbu)}
+}
+
+set db [ord::get_db]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_bottom [microns [$core yMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+
+# KEEP-OUTS
+# Every macro with its halo, the channels between the pin edges of each line
+# pair down to the foot of the mouth blockage, and a band of the same depth
+# under the level memory's pin edge.
+proc macro_of {wrapper} {
+  foreach inst [$::block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [string first "$wrapper." $name] == 0} {
+      return $inst
+    }
+  }
+  error "spare cells: no macro under $wrapper"
+}
+
+proc box_of {inst} {
+  set box [$inst getBBox]
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+set keep_outs {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  lappend keep_outs [list [expr {$x0 - $macro_halo}] [expr {$y0 - $macro_halo}] \
+                          [expr {$x1 + $macro_halo}] [expr {$y1 + $macro_halo}]]
+}
+set macro_boxes $keep_outs
+set channels {}
+foreach {part wrappers} $line_pairs {
+  lassign [box_of [macro_of [lindex $wrappers 0]]] west_x0 west_y0 west_x1 west_y1
+  lassign [box_of [macro_of [lindex $wrappers 1]]] east_x0 east_y0 east_x1 east_y1
+  lappend channels [list $west_x1 [expr {$west_y0 - $mouth_depth}] $east_x0 $core_top]
+}
+lassign [box_of [macro_of $level_wrapper]] level_x0 level_y0 level_x1 level_y1
+lappend channels [list [expr {$level_x0 - $macro_halo}] [expr {$level_y0 - $macro_halo - $mouth_depth}] \
+                       [expr {$level_x1 + $macro_halo}] $core_top]
+set keep_outs [concat $keep_outs $channels]
+
+proc inside {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+
+proc kept_out {x y} {
+  foreach box $::keep_outs {
+    if {[inside $x $y $box]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# LOGIC BY BIN
+# Every standard cell but the tie cells counts as logic. A cell in a channel
+# is reached through the channel's mouth, so it counts at the mouth and in no
+# bin, since no spare may stand in a channel.
+set bins [dict create]
+set points {}
+set channel_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+  lassign [box_of $inst] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+
+  # Global placement lets a cell overlap a macro. It counts beside the
+  # macro's nearer side, where legalization will put it, or below the macro
+  # where two halos meet.
+  foreach box $macro_boxes {
+    if {[inside $x $y $box]} {
+      lassign $box box_x0 box_y0 box_x1 box_y1
+      set x [expr {$x - $box_x0 < $box_x1 - $x ? $box_x0 - 0.01 : $box_x1 + 0.01}]
+    }
+  }
+  foreach box $macro_boxes {
+    if {[inside $x $y $box]} {
+      set y [expr {[lindex $box 1] - 0.01}]
+    }
+  }
+  set in_channel 0
+  foreach channel $channels {
+    if {[inside $x $y $channel]} {
+      set in_channel 1
+      set y [lindex $channel 1]
+      break
+    }
+  }
+  lappend points [list $x $y]
+  if {$in_channel} {
+    incr channel_count
+    continue
+  }
+  set column [expr {int(($x - $core_left) / $spare_pitch)}]
+  set row [expr {int(($y - $core_bottom) / $spare_pitch)}]
+  dict lappend bins [list $column $row] [list $x $y]
+}
+set logic_count [llength $points]
+
+# The port buffers come later, one beside each signal pin, so each pin
+# counts as a logic cell for the reach but not for the bins.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {min(max([microns [expr {([$box xMin] + [$box xMax]) / 2}]], $core_left), $core_right)}]
+    set y [expr {min(max([microns [expr {([$box yMin] + [$box yMax]) / 2}]], $core_bottom), $core_top)}]
+    lappend points [list $x $y]
+  }
+}
+
+# CLUSTER PLACES
+# A bin gets one cluster for each share of logic, at least one if it holds
+# enough logic to matter. Its cells are cut into groups from west to east,
+# and each group's cluster goes to the group's centroid. A place in a
+# keep-out moves south to the first row below it.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set cluster_height [expr {$spare_cluster_rows * $row_height}]
+
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+}
+
+set moved 0
+proc legal_place {x y} {
+  set start_y $y
+  while {$y > $::core_bottom && ([kept_out $x $y] || [kept_out $x [expr {$y + $::cluster_height}]])} {
+    set y [expr {$y - $::row_height}]
+  }
+  if {$y != $start_y} {
+    incr ::moved
+  }
+  list $x [expr {max($y, $::core_bottom)}]
+}
+
+set places {}
+foreach key [lsort -dictionary [dict keys $bins]] {
+  set bin_points [lsort -real -index 0 [dict get $bins $key]]
+  set count [llength $bin_points]
+  if {$count < $spare_min_logic} continue
+  set clusters [expr {max(1, round(double($count) / $spare_logic_per_cluster))}]
+  for {set group 0} {$group < $clusters} {incr group} {
+    set first [expr {$group * $count / $clusters}]
+    set last [expr {($group + 1) * $count / $clusters - 1}]
+    lappend places [list {*}[legal_place {*}[centroid [lrange $bin_points $first $last]]] \
+                      [expr {$last - $first + 1}] "bin $key"]
+  }
+}
+
+# COVERAGE
+# Logic that no cluster reaches within the bound, less the spread of a
+# legalized cluster, gets a cluster of its own at its centroid, the most
+# crowded bin first, until every cell is reached.
+proc distance_to {point place} {
+  expr {abs([lindex $point 0] - [lindex $place 0]) + abs([lindex $point 1] - [lindex $place 1])}
+}
+
+set reach [expr {$spare_bound - $spare_spread}]
+set uncovered {}
+foreach point $points {
+  set covered 0
+  foreach place $places {
+    if {[distance_to $point $place] <= $reach} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    lappend uncovered $point
+  }
+}
+set added 0
+while {[llength $uncovered]} {
+  set groups [dict create]
+  foreach point $uncovered {
+    set column [expr {int(([lindex $point 0] - $core_left) / $spare_pitch)}]
+    set row [expr {int(([lindex $point 1] - $core_bottom) / $spare_pitch)}]
+    dict lappend groups [list $column $row] $point
+  }
+  set best_key ""
+  set best_count 0
+  foreach key [lsort -dictionary [dict keys $groups]] {
+    set count [llength [dict get $groups $key]]
+    if {$count > $best_count} {
+      set best_key $key
+      set best_count $count
+    }
+  }
+  set place [legal_place {*}[centroid [dict get $groups $best_key]]]
+  lappend places [list {*}$place $best_count "cover $best_key"]
+  incr added
+  set left {}
+  foreach point $uncovered {
+    if {[distance_to $point $place] > $reach} {
+      lappend left $point
+    }
+  }
+  if {[llength $left] == [llength $uncovered]} {
+    error "spare cells: no cluster can reach [llength $left] logic cells, such as [lindex $left 0]"
+  }
+  set uncovered $left
+}
+set legal_places $places
+
+# CLUSTERS
+# Each cluster is laid out in a few rows at its place, and detailed
+# placement legalizes it. Every input is tied low, outputs stay open, and the
+# flop is held in reset with its clock low, outside the scan chains.
+set low_net_count 0
+set cluster_index 0
+set placed_cells [dict create]
+set report [open $out_dir/spares.rpt w]
+puts $report [format "%-10s %9s %9s %7s  %s" cluster x_um y_um logic origin]
+foreach place $legal_places {
+  lassign $place x y size origin
+  set name [format "%s_%03d" $spare_prefix $cluster_index]
+  set low_nets {}
+  set low_loads 0
+  set cluster_objects {}
+  set column 0
+  set row 0
+  set row_x [expr {$x - $spare_cluster_width / 2.0}]
+  set cell_x $row_x
+  foreach {master_name count} $spare_cluster {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare cells: no master $master_name"
+    }
+    for {set copy 0} {$copy < $count} {incr copy} {
+      set inst [odb::dbInst_create $block $master ${name}_${master_name}_$copy]
+      set width [microns [$master getWidth]]
+      if {$cell_x + $width > $row_x + $spare_cluster_width} {
+        incr row
+        set cell_x $row_x
+      }
+      $inst setLocation [to_dbu $cell_x] [to_dbu [expr {$y + $row * $row_height}]]
+      $inst setPlacementStatus PLACED
+      set cell_x [expr {$cell_x + $width}]
+      lappend cluster_objects $inst
+      dict incr placed_cells $master_name
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+        if {$low_loads % $spare_tie_fanout == 0} {
+          set tie [odb::dbInst_create $block [$db findMaster $spare_tie_low] ${name}_tielo_[llength $low_nets]]
+          set tie_width [microns [[$tie getMaster] getWidth]]
+          if {$cell_x + $tie_width > $row_x + $spare_cluster_width} {
+            incr row
+            set cell_x $row_x
+          }
+          $tie setLocation [to_dbu $cell_x] [to_dbu [expr {$y + $row * $row_height}]]
+          $tie setPlacementStatus PLACED
+          set cell_x [expr {$cell_x + $tie_width}]
+          lappend cluster_objects $tie
+          dict incr placed_cells $spare_tie_low
+          set net [odb::dbNet_create $block ${name}_low_[llength $low_nets]]
+          [$tie findITerm $spare_tie_low_pin] connect $net
+          lappend low_nets $net
+          incr low_net_count
+        }
+        [$inst findITerm [$mterm getName]] connect [lindex $low_nets end]
+        incr low_loads
+      }
+    }
+  }
+  # Repair and power recovery must leave the spares as they are.
+  foreach object [concat $cluster_objects $low_nets] {
+    $object setDoNotTouch 1
+  }
+  puts $report [format "%-10s %9.2f %9.2f %7d  %s" $name $x $y $size $origin]
+  incr cluster_index
+}
+global_connect
+
+# RESULTS
+set spare_count 0
+set spare_area 0.0
+puts $report ""
+puts $report [format "%-20s %6s %10s" master cells area_um2]
+foreach master_name [lsort [dict keys $placed_cells]] {
+  set master [$db findMaster $master_name]
+  set count [dict get $placed_cells $master_name]
+  set area [expr {$count * [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  puts $report [format "%-20s %6d %10.1f" $master_name $count $area]
+  incr spare_count $count
+  set spare_area [expr {$spare_area + $area}]
+}
+set core_area_um2 [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts $report ""
+puts $report [format "clusters            %6d" $cluster_index]
+puts $report [format "added for coverage  %6d" $added]
+puts $report [format "moved out of keep-outs %3d" $moved]
+puts $report [format "spare cells         %6d" $spare_count]
+puts $report [format "logic cells         %6d (%d in channels)" $logic_count $channel_count]
+puts $report [format "share of logic      %8.2f %%" [expr {100.0 * $spare_count / $logic_count}]]
+puts $report [format "spare area          %8.1f um2 (%.2f %% of the core)" $spare_area [expr {100.0 * $spare_area / $core_area_um2}]]
+close $report
+
+write_db $out_dir/spares.odb
+write_def $out_dir/spares.def
