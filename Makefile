@@ -62,6 +62,7 @@ include flow/backend.mk
 include flow/handoff.mk
 include flow/release_views.mk
 include flow/integration.mk
+include flow/eco_layout.mk
 include scripts/xcheck.mk
 include scripts/analysis.mk
 include scripts/power.mk
