@@ -18,11 +18,17 @@ write_spef $final_dir/final.spef
 
 # CORNER FILES
 # Each corner scales every capacitance through the C_UNIT line of the header.
+# The extractor's time stamp gives way to a fixed date field, so that a
+# rebuild writes the same files.
 dict for {corner scale} $wire_scales {
   set source [open $final_dir/final.spef r]
   set target [open $final_dir/final_$corner.spef w]
   set scaled 0
   while {[gets $source line] >= 0} {
+    if {[lindex $line 0] eq "*DATE"} {
+      puts $target {*DATE "none"}
+      continue
+    }
     if {[lindex $line 0] eq "*C_UNIT"} {
       lassign $line keyword value unit
       puts $target [format "*C_UNIT %g %s" [expr {$value * $scale}] $unit]
