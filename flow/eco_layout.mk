@@ -12,7 +12,7 @@ ECO_FILL       := $(ECO_DIR)/fill/fill.odb
 ECO_FINAL_DEF  := $(ECO_DIR)/final/final.def
 ECO_GDS        := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
 
-.PHONY: eco-synth eco-layout eco-gds
+.PHONY: eco-synth eco-layout eco-gds eco-paths
 
 # The patched RTL, synthesized as the base is, is what the ECO's netlist is
 # proved against.
@@ -33,5 +33,16 @@ $(ECO_FILL): $(KEY_DIR)/eco_layout
 
 eco-gds: $(ECO_FILL)
 	$(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) gds
+
+# The worst setup and hold path through every spare in use, in both modes at
+# the slow and fast corners, with the parasitics of the ECO's final stage.
+eco-paths: eco-gds
+	rm -f $(ECO_DIR)/final/eco_paths.rpt
+	for mode in func shift; do for corner in slow fast; do \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner FLOW_DIR=$(ECO_DIR) $(OPEN_ROAD) -threads $(THREADS) -no_splash -exit \
+	    flow/eco_paths.tcl > $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  cat $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.rpt >> $(ECO_DIR)/final/eco_paths.rpt; \
+	done; done
+	cat $(ECO_DIR)/final/eco_paths.rpt
 
 .DEFAULT_GOAL := $(eco_layout_default_goal)

@@ -44,7 +44,7 @@ foreach {name master} $spares {
     set ends [find_timing_paths -through $output -path_delay $side -group_path_count 1]
     if {[llength $ends]} {
       set end [lindex $ends 0]
-      lappend slacks [format %.3f [$end slack]]
+      lappend slacks [format %.3f [expr {[$end slack] * 1e9}]]
       if {$side eq "max"} {
         set endpoint [get_full_name [[$end vertex] pin]]
       }
