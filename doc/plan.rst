@@ -1119,6 +1119,144 @@ corner. The worst hold in the sign-off is an input path into a stream slice
 (+0.054 ns), not a scan hop. ``make clock-window`` gives 0.235 ns later or
 0.177 ns earlier at the fast corner, against 0.100 ns required.
 
+Spare cells
+-----------
+
+A change after release must be possible in the metal layers alone, so the
+base layers carry clusters of unused cells from release 1.3 on. The flow
+inserts them after global placement (``flow/spare_cells.tcl``), and detailed
+placement legalizes them with the rest.
+
+Reach
+~~~~~
+
+Every path of the base keeps at least 0.417 ns (5% of the core period) of
+setup slack at the slow corner, and that margin is what a metal-only change
+may spend on a path. A change typically puts one spare gate into a path and
+routes a detour to it and back. At the slow corner the spare itself takes
+about 0.15 ns (``sg13g2_xnor2_1`` at 1 fF and a 97 ps input slew, the
+slowest small gate of the mix but the multiplexer). The detour's two legs are
+driven by X1 cells, the path's own driver out and the spare back, at about
+5.1 ps per fF. The routed signal wire has 0.173 fF per um, 0.194 fF per um
+with the slow corner's 1.12 scale, so each um of detour costs about
+1.0 ps on each leg:
+
+.. math::
+
+   D = \frac{0.417 - 0.15}{2 \times 1.0\,\text{ps/um}} \approx 135\ \text{um}
+
+Every logic cell must therefore have a free spare of each type within 135 um
+(Manhattan) of its centre. A spare buffer does not lengthen that reach: an
+``sg13g2_buf_8`` drives 0.12 ps per um but adds its own 0.13 ns, which leaves
+123 um. It serves a path whose driver is too weak for the new load instead.
+
+Mix
+~~~
+
+The cluster follows the synthesized netlist's own mix of logic cells at
+8 knots (27,868 cells without buffers, ties, flops, gates and delay cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - netlist
+     - share
+     - per cluster
+   * - inverters
+     - 4,431
+     - 15.9%
+     - 2 ``sg13g2_inv_1``
+   * - NAND, NOR, AND, OR
+     - 10,027
+     - 36.0%
+     - 2 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_nand3_1``
+   * - XOR, XNOR
+     - 3,301
+     - 11.8%
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+   * - AOI, OAI
+     - 10,098
+     - 36.2%
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, 2 ``sg13g2_a22oi_1``
+   * - MUX2
+     - 11
+     - 0.04%
+     - ``sg13g2_mux2_1``
+
+Thirteen logic spares a cluster keep each group within one cell of its
+share. XOR and XNOR both appear in the netlist in numbers (2,239 and 1,062),
+so each gets a cell, and the multiplexer stands in the cluster although
+synthesis rarely keeps one, since it is the cheapest way to add a select.
+Each cluster also holds an ``sg13g2_buf_2`` and an ``sg13g2_buf_8`` for
+weak drivers and long detours, one scan flop with reset
+(``sg13g2_sdfrbpq_1``, the netlist's only flop) and one ``sg13g2_tiehi`` for
+a new constant. Five ``sg13g2_tielo`` tie the cluster's 40 inputs, at most
+eight each, the kit's Liberty fanout limit. A cluster is 22 cells and
+268 um2.
+
+Clustering and spacing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stage counts the logic in bins of 120 um. A bin with 40 or more logic
+cells gets one cluster for every 400 of them, at least one, each at the
+centroid of its share of the bin's cells from west to east. Logic that no
+cluster then reaches within 115 um, the reach less 20 um for a legalized
+cluster's own extent, gets a cluster at its centroid, the bin with most such
+cells first, until none is left. Each signal pin counts as a logic cell here,
+since timing repair later puts a buffer beside every port.
+
+Spares stay out of the channels between the line pairs' pin edges, down to
+the foot of the mouth blockage, and out of a band of the same depth under the
+level memory's pin edge. These carry most of the lane wiring and the SRAMs'
+pin access. A cluster whose place falls there moves south to the first row
+below. A logic cell in a channel (the SRAM capture and output registers, about
+2,400 cells) is judged at the channel's mouth, so its detour is the length of
+its own connection down the channel, which every change to it needs anyway,
+plus the reach.
+
+``make spare-cells`` reads the routed DEF and gives, for each spare type,
+the count, how many are in use and the worst and 99th-percentile distance
+from a logic cell to the nearest free spare of that type, and fails beyond
+135 um. ``make spare-cells-bad`` removes the cluster nearest the middle of the
+level memory's pin edge and must fail. CI runs both on the placed design.
+
+Spare pins
+~~~~~~~~~~
+
+* Every spare input is tied low through the cluster's own tie cells, and
+  every output is left open. The ties and their nets are marked do-not-touch,
+  so timing repair, the power recovery and the tree builder leave the
+  clusters as placed.
+* The spare flop's clock, reset, data, scan data and scan enable are all tied
+  low. It sits in reset with its clock stopped, so its output never moves.
+* Spare flops are not in the scan chains, and the stitch skips them. A change
+  that puts one to use connects its clock to a leaf of its domain's tree (or
+  to a clock gate's output), its reset to that domain's synchronized reset,
+  and stitches it into the nearest chain in metal, between two neighbouring
+  flops, with its scan enable on the scan-enable tree. The chain report and
+  the shift simulation then count it. Until it is stitched, the flop is the
+  one register outside the chains, and the design is no longer full scan.
+
+Cost
+~~~~
+
+Figures of the base of release 1.3 (run 011):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - clusters
+     - 114 (94 by logic, 20 for reach)
+   * - spare cells
+     - 2,508, 7.1% of the 35,508 logic cells at global placement
+   * - area
+     - 30,613 um2, 1.0% of the core, one point of utilization
+   * - leakage, typical corner
+     - 3.5 nW a cluster, 0.40 uW in all
+
 Size
 ----
 
