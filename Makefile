@@ -70,6 +70,7 @@ include scripts/clock_tree_report.mk
 include scripts/picture_units.mk
 include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
+include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
