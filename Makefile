@@ -281,6 +281,8 @@ ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floor
 ci:
 	$(MAKE) model-test
 	$(MAKE) signoff-bench
+	$(MAKE) eco-model-test
+	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 
 # SIGN-OFF
