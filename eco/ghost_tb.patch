@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ce9a001..2c0c494 100644
+index ce9a001..d99c75f 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -139,11 +139,13 @@ Runs
@@ -52,11 +52,11 @@ index ce9a001..2c0c494 100644
 +the arithmetic, and sums the nine same-colour levels. Every pixel whose sum
 +is at least GHOST_THRESHOLD must restart from its sample in ``out.hex``
 +(radiance ``z``, variance ``R``), so a case whose model has the wrong rule
-+fails the run even where the block agrees with the case. Frames cut short by a marker error are not
-+judged. The run prints how many ghosts it checked and how many sums lie on a
-+threshold of 1 to 27 and one below it, in each lane. ``extremes`` fails
-+unless its case has whole frames at thresholds 0 and 31 and both kinds of sum
-+in both lanes.
++fails the run even where the block agrees with the case. Frames cut short by
++a marker error are not judged. The run prints how many ghosts it checked and
++how many sums lie on a threshold of 1 to 27 and one below it, in each lane.
++``extremes`` fails unless its case has whole frames at thresholds 0 and 31
++and both kinds of sum in both lanes.
  
  The ``test_mode`` run holds ``test_mode`` high from time zero with
  ``scan_en`` low, so both resets reach the flops straight from their pins and
