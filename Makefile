@@ -73,6 +73,7 @@ include scripts/picture_units.mk
 include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
 include scripts/spare_cells.mk
+include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
 STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
@@ -296,6 +297,8 @@ ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floor
 ci:
 	$(MAKE) model-test
 	$(MAKE) signoff-bench
+	$(MAKE) eco-model-test
+	$(MAKE) eco-bench
 	$(MAKE) ci-flow
 
 # SIGN-OFF

@@ -6,7 +6,7 @@ eco_layout_default_goal := $(.DEFAULT_GOAL)
 # The change is made on the base's final database by a script in eco/, and
 # written as the fill stage of a flow folder of its own. The final and GDS
 # stages of that folder then run as they do for the base.
-ECO_DIR        := build/eco
+ECO_DIR        ?= build/eco
 ECO_SCRIPT     := eco/ghost_inclusive.tcl
 ECO_FILL       := $(ECO_DIR)/fill/fill.odb
 ECO_FINAL_DEF  := $(ECO_DIR)/final/final.def
