@@ -80,7 +80,7 @@ set spare_pitch             120.0  ;# bin edge, um
 set spare_min_logic         40     ;# a bin with fewer logic cells leans on its neighbours
 set spare_logic_per_cluster 400    ;# logic cells per cluster in a dense bin
 set spare_bound             135.0  ;# nearest spare of each type from any logic cell, um (Manhattan)
-set spare_spread            20.0   ;# a cluster's own extent once legalized, um
+set spare_spread            30.0   ;# a cluster's own extent once legalized, and later moves, um
 set spare_cluster {
   sg13g2_inv_1 2  sg13g2_nand2_1 2  sg13g2_nor2_1 1  sg13g2_nand3_1 1
   sg13g2_xor2_1 1  sg13g2_xnor2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1
