@@ -1,0 +1,14 @@
+include = "signoff/parrotlet_hdr_common.toml"
+name = "parrotlet_hdr-eco-paced"
+design = "build/eco/src/design.json"
+
+# Power of ECO 1 on the sensor-rate run, with gaps between lines and frames.
+# A configuration can include no other that sets a name, so the ECO's files
+# are named again here.
+[files]
+synth = "build/eco/synth/synth.v"
+def = "build/eco/final/final.def"
+gds = "build/eco/gds/parrotlet_hdr.gds"
+
+[power]
+workload = "test=paced,cases=build/eco/src/tests/cases"
