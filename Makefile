@@ -312,7 +312,9 @@ ci:
 # power of the workload and sensor-rate runs by class and unit against their
 # targets, the supply at the SoC's crossings with its current density, the
 # hand-off views and the integration trial of the abstract, each with its bad
-# input. Every step runs, and the target fails if any of them does.
+# input, and the reach of the spare cells. Then ECO 1 is made on the base and
+# signed off with its own checks (eco-signoff). Every step runs, and the
+# target fails if any of them does.
 SIGNOFF_DIR ?= build/signoff
 # --record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
@@ -336,7 +338,8 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
 	$(MAKE) integration-trial integration-trial-bad || status=1; \
-	$(MAKE) picture-routed picture-units || status=1; \
+	$(MAKE) picture-routed picture-units picture-spares || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:

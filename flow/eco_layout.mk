@@ -12,7 +12,19 @@ ECO_FILL       := $(ECO_DIR)/fill/fill.odb
 ECO_FINAL_DEF  := $(ECO_DIR)/final/final.def
 ECO_GDS        := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths
+# Every later target of the ECO runs in its folder with the ECO's database
+# taken as built, so that no stage of the base runs there, and with the
+# patched RTL, so that synthesis is never asked for the frozen one.
+ECO_SIGNOFF_DIR  ?= build/signoff-eco
+ECO_RELEASE_EXTRA = base/$(DESIGN_TOP).gds=$(GDS_DIR)/$(DESIGN_TOP).gds \
+                    base/$(DESIGN_TOP).v=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
+                    eco_synth/$(DESIGN_TOP).v=$(ECO_DIR)/synth/synth.v
+ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
+           SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_RUN_DIR=build/signoff-power-eco \
+           POWER_CONFIG_workload=signoff/parrotlet_hdr_eco.toml POWER_CONFIG_paced=signoff/parrotlet_hdr_eco_paced.toml \
+           RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
+
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-signoff eco-release-views picture-eco
 
 # The patched RTL, synthesized as the base is, is what the ECO's netlist is
 # proved against.
@@ -32,7 +44,7 @@ $(ECO_FILL): $(KEY_DIR)/eco_layout
 	grep -v "^pin \|^rerouted" $(ECO_DIR)/fill/eco.rpt
 
 eco-gds: $(ECO_FILL)
-	$(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) gds
+	$(ECO_MAKE) gds
 
 # The worst setup and hold path through every spare in use, in both modes at
 # the slow and fast corners, with the parasitics of the ECO's final stage.
@@ -44,5 +56,34 @@ eco-paths: eco-gds
 	  cat $(ECO_DIR)/final/eco_paths_$${mode}_$$corner.rpt >> $(ECO_DIR)/final/eco_paths.rpt; \
 	done; done
 	cat $(ECO_DIR)/final/eco_paths.rpt
+
+# The spares that the ECO used and the nets that it rerouted, over the base.
+picture-eco: eco-gds
+	mkdir -p $(ECO_DIR)/picture
+	$(SPARE_PICTURE) --def $(FINAL_DIR)/final.def --eco-report $(ECO_DIR)/fill/eco.rpt \
+	  --eco-def $(ECO_FINAL_DEF) --picture $(ECO_DIR)/picture/eco.png
+
+# The hand-off views of the ECO's layout are the release's. The base's GDS
+# and netlist and the patched RTL's netlist join them in the manifest.
+eco-release-views: eco-gds $(HANDOFF_WORK_DIR)/views.done
+	$(ECO_MAKE) release-views
+
+# SIGN-OFF OF THE ECO
+# The ECO's own sign-off, then the project's checks that its layout can
+# change: the paths through the spares, the spares left, the power of both
+# runs, the supply at the SoC's crossings, the hand-off views and their
+# integration trial, and the clock gates' enables and the table's read path.
+eco-signoff: eco-synth eco-gds $(HANDOFF_WORK_DIR)/views.done
+	status=0; \
+	$(ECO_MAKE) $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
+	signoff run signoff/parrotlet_hdr_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	$(MAKE) eco-paths || status=1; \
+	$(ECO_MAKE) spare-cells-left || status=1; \
+	$(ECO_MAKE) power-split || status=1; \
+	$(ECO_MAKE) ir-crossings current-density || status=1; \
+	$(ECO_MAKE) handoff model-port-slack integration-trial || status=1; \
+	$(ECO_MAKE) gate-enable-slack table-read-timing || status=1; \
+	$(MAKE) picture-eco || status=1; \
+	exit $$status
 
 .DEFAULT_GOAL := $(eco_layout_default_goal)

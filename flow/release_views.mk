@@ -10,6 +10,7 @@ release_default_goal := $(.DEFAULT_GOAL)
 # every hand-off view.
 RELEASE_VIEWS_DIR := views
 RELEASE_BUILT_DIR := $(FLOW_DIR)/release_views
+RELEASE_EXTRA     ?=
 RELEASE_TEXT      := $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(HANDOFF_MODES:%=$(DESIGN_TOP)_%.sdc) \
                      $(HANDOFF_CORNERS:%=$(DESIGN_TOP)_%.lib)
 
@@ -18,16 +19,13 @@ RELEASE_TEXT      := $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(HANDOFF_MODES:%=
 $(RELEASE_BUILT_DIR)/MANIFEST.tsv: $(HANDOFF_WORK_DIR)/views.done flow/release_views.py
 	rm -rf $(RELEASE_BUILT_DIR) && mkdir -p $(RELEASE_BUILT_DIR)
 	python3 flow/release_views.py --handoff $(HANDOFF_DIR) --views $(notdir $(HANDOFF_FILES)) \
-	  --text $(RELEASE_TEXT) --stamp '$(VIEW_STAMP)' --out $(RELEASE_BUILT_DIR)
+	  --text $(RELEASE_TEXT) --stamp '$(VIEW_STAMP)' --out $(RELEASE_BUILT_DIR) \
+	  $(if $(RELEASE_EXTRA),--extra $(RELEASE_EXTRA))
 
 # Only views that passed the hand-off check are committed.
 release-views: $(RELEASE_BUILT_DIR)/MANIFEST.tsv $(HANDOFF_CHECK_DIR)/passed
 	rm -f $(RELEASE_VIEWS_DIR)/$(DESIGN_TOP)* $(RELEASE_VIEWS_DIR)/MANIFEST.tsv
 	mkdir -p $(RELEASE_VIEWS_DIR)
 	cp $(addprefix $(RELEASE_BUILT_DIR)/,$(RELEASE_TEXT) MANIFEST.tsv) $(RELEASE_VIEWS_DIR)/
-
-# The sign-off compares the committed views with the copies just written,
-# so they must exist before it runs.
-signoff: $(RELEASE_BUILT_DIR)/MANIFEST.tsv
 
 .DEFAULT_GOAL := $(release_default_goal)

@@ -48,6 +48,8 @@ def main():
     parser.add_argument("--text", nargs="+", required=True, help="the views that the release commits")
     parser.add_argument("--stamp", default="", help="text that marks the layout tool's stamp line")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--extra", nargs="+", default=[], metavar="NAME=PATH",
+                        help="other built files that the manifest lists under NAME, such as the base's GDS")
     arguments = parser.parse_args()
 
     unknown = sorted(set(arguments.text) - set(arguments.views))
@@ -67,6 +69,12 @@ def main():
         else:
             path = source
         rows.append(f"{name}\t{os.path.getsize(path)}\t{digest(path)}\t{'yes' if name in arguments.text else 'no'}")
+
+    for extra in arguments.extra:
+        name, _, path = extra.partition("=")
+        if not name or not os.path.isfile(path):
+            sys.exit(f"release_views: {extra} names no built file")
+        rows.append(f"{name}\t{os.path.getsize(path)}\t{digest(path)}\tno")
 
     with open(os.path.join(arguments.out, "MANIFEST.tsv"), "w") as handle:
         handle.write(f"# {NOTE}\n")

@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", help="also write the report here")
+    parser.add_argument("--report-only", action="store_true",
+                        help="after a change has used spares: give the reach that is left, and judge only the layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -139,12 +141,14 @@ def main():
         over = int(numpy.sum(nearest > bound))
         say(f"{master:<20} {len(of_type):>6} {in_use:>6} {len(free):>6} {nearest[worst]:>9.1f} "
             f"{numpy.percentile(nearest, 99):>7.1f} {over:>5}  {names[worst]}")
-        if over:
+        if over and not args.report_only:
             failures.append(f"{over} logic cells lie over {bound:.1f} um from a free spare {master}, "
                             f"worst {nearest[worst]:.1f} um at {names[worst]}")
 
     say("")
-    say(f"spares in use: {len(used)} of {len(spares)}")
+    say(f"spares in use: {len(used)} of {len(spares)}, {len(spares) - len(used)} left")
+    if args.report_only:
+        say("reach not judged: spares in use leave their neighbourhood farther from a free one")
     for failure in failures:
         say(f"FAIL {failure}")
     say("SPARE CELLS FAIL" if failures else "SPARE CELLS PASS")
