@@ -81,10 +81,12 @@ proc take_spare {master_name place} {
 # Every net that gains or loses a pin is recorded, and loses its wires
 # before the incremental route.
 set touched_nets {}
-proc touch {net} {
+set net_changes [dict create]
+proc touch {net change} {
   if {$net ni $::touched_nets} {
     lappend ::touched_nets $net
   }
+  dict lappend ::net_changes [$net getName] $change
 }
 
 proc hook {inst pin net} {
@@ -92,18 +94,18 @@ proc hook {inst pin net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $old setDoNotTouch 0
-    touch $old
+    touch $old "loses [$inst getName]/$pin"
     $iterm disconnect
   }
   $iterm connect $net
-  touch $net
+  touch $net "gains [$inst getName]/$pin"
   puts $::eco_report [format "pin   %-40s %-28s (was %s)" "[$inst getName]/$pin" [$net getName] \
     [expr {$old eq "NULL" ? "open" : [$old getName]}]]
 }
 
 proc new_net {name} {
   set net [odb::dbNet_create $::block eco1_$name]
-  touch $net
+  touch $net "new"
   return $net
 }
 
@@ -214,7 +216,7 @@ foreach net $touched_nets {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts $eco_report "rerouted net [$net getName]"
+  puts $eco_report "rerouted net [$net getName]: [join [dict get $net_changes [$net getName]] {, }]"
 }
 global_route -end_incremental
 lassign $signal_layers bottom_layer top_layer

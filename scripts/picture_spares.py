@@ -73,7 +73,7 @@ def main():
             if fields[:1] == ["spare"]:
                 used.add(fields[1])
             elif fields[:2] == ["rerouted", "net"]:
-                rerouted.add(fields[2].replace("\\", ""))
+                rerouted.add(fields[2].rstrip(":").replace("\\", ""))
         if not used or not rerouted:
             sys.exit(f"picture_spares: {args.eco_report} names no spare or no rerouted net")
     wires = routed_wires(args.eco_def, rerouted) if args.eco_def else []
