@@ -34,12 +34,14 @@ if {[info exists ::env(SCAN_ENABLE_EXTRA_SDC)] && $::env(SCAN_ENABLE_EXTRA_SDC) 
 # SCAN ENABLE PINS
 # Scan flops and clock gates both take scan_en on SCE. A flop is told apart
 # by its scan data input. The database escapes the brackets in instance
-# names and the timer does not.
+# names and the timer does not. Spare flops stay out of the chains with
+# their scan enable tied low.
 set block [ord::get_db_block]
 set expected [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SCE] eq "NULL"} continue
+  if {[string match ${spare_prefix}_* [$inst getName]]} continue
   set kind [expr {[$master findMTerm SCD] ne "NULL" ? "flop" : "gate"}]
   dict set expected "[string map {\\ {}} [$inst getName]]/SCE" $kind
 }
