@@ -27,6 +27,7 @@ HIERARCHY_UNITS = [
     (r"u_(pix|state|out)_slice\.", "stream slices"),
     (r"u_frame_ctrl\.", "frame control"),
     (r"u_(core|axil|core_axil)_reset\.", "resets"),
+    (r"spare_\d+_", "spare cells"),
 ]
 
 # A cell that reaches no instance with a unit, and is reached from none,
