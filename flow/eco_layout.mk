@@ -33,6 +33,8 @@ eco-synth: eco-copy
 
 eco-layout: $(ECO_FILL)
 
+# In the ECO's own folder the fill stage is the ECO, taken as built.
+ifneq ($(FLOW_DIR),$(ECO_DIR))
 $(KEY_DIR)/eco_layout: $(FINAL_DIR)/final.def FORCE
 	@$(KEY) $@ $(FINAL_DIR)/final.odb $(ECO_SCRIPT) $(BACKEND_COMMON) -- $(THREADS)
 
@@ -42,6 +44,7 @@ $(ECO_FILL): $(KEY_DIR)/eco_layout
 	  $(call run_pnr,$(ECO_SCRIPT),$(ECO_DIR)/fill/eco.log))
 	$(call check_pnr_log,$(ECO_DIR)/fill/eco.log)
 	grep -v "^pin \|^rerouted" $(ECO_DIR)/fill/eco.rpt
+endif
 
 eco-gds: $(ECO_FILL)
 	$(ECO_MAKE) gds

@@ -11,4 +11,4 @@ def = "build/eco/final/final.def"
 gds = "build/eco/gds/parrotlet_hdr.gds"
 
 [power]
-workload = "test=paced,cases=build/eco/src/tests/cases"
+workload = "test=paced,cases=cases"
