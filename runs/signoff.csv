@@ -1,16 +1,31 @@
 name,figure,value
 parrotlet_hdr,bench_mpixel_per_s,240.01
 parrotlet_hdr,bench_update_latency_cycles,15
-parrotlet_hdr,cell_area_um2,638005
+parrotlet_hdr,cell_area_um2,658448
 parrotlet_hdr,core_area_um2,3.0012e+06
 parrotlet_hdr,die_area_um2,3.07905e+06
 parrotlet_hdr,excepted_endpoints,26
 parrotlet_hdr,exceptions,6
-parrotlet_hdr,hold_slack_ns,0.053992
+parrotlet_hdr,hold_slack_ns,0.053632
 parrotlet_hdr,max_delays_ns,8.333
 parrotlet_hdr,period_ns,8.333
-parrotlet_hdr,power_mw,41.0045
-parrotlet_hdr,setup_slack_ns,1.09057
+parrotlet_hdr,power_mw,40.779
+parrotlet_hdr,setup_slack_ns,0.839827
 parrotlet_hdr,synth_cells,32019
-parrotlet_hdr,timed_endpoints,21483
-parrotlet_hdr,wire_length_um,2.08799e+06
+parrotlet_hdr,timed_endpoints,21539
+parrotlet_hdr,wire_length_um,2.07586e+06
+parrotlet_hdr-eco,bench_mpixel_per_s,240.01
+parrotlet_hdr-eco,bench_update_latency_cycles,15
+parrotlet_hdr-eco,cell_area_um2,658448
+parrotlet_hdr-eco,core_area_um2,3.0012e+06
+parrotlet_hdr-eco,die_area_um2,3.07905e+06
+parrotlet_hdr-eco,excepted_endpoints,26
+parrotlet_hdr-eco,exceptions,6
+parrotlet_hdr-eco,hold_slack_ns,0.053754
+parrotlet_hdr-eco,max_delays_ns,8.333
+parrotlet_hdr-eco,period_ns,8.333
+parrotlet_hdr-eco,power_mw,40.793
+parrotlet_hdr-eco,setup_slack_ns,0.842181
+parrotlet_hdr-eco,synth_cells,32099
+parrotlet_hdr-eco,timed_endpoints,21539
+parrotlet_hdr-eco,wire_length_um,2.08565e+06
