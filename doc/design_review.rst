@@ -9,6 +9,9 @@ which changed the RTL after freeze. A reading of the release 1.0 hand-off
 views, constraints and records gave I1 to I6, which changed no RTL and no
 layout. A reading of release 1.1's power gave P1 to P7, which changed the RTL
 for power alone (release 1.2). Each RTL change there names its power gain.
+Release 1.2 could take no change after release in metal alone, and E1 to E6
+put spare cells into the base layers and made the first change, ECO 1, on
+them (release 1.3). The frozen RTL did not change.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +324,53 @@ for power alone (release 1.2). Each RTL change there names its power gain.
        SHA-256, the GDS, netlist and SPEF included. The netlist is listed,
        not committed, as the project commits no netlists.
      - the sign-off's ``rebuilt`` check
+   * - E1
+     - Release 1.2 had no spare cells, so a change after release, such as an
+       inclusive ghost test, needed new base layers.
+     - high
+     - The plan's section *Spare cells* derives the reach (135 um from the
+       0.417 ns kept margin), the mix from the netlist's own, the clustering,
+       the state of every spare pin and the cost.
+     - ``make spare-cells`` and its bad input
+   * - E2
+     - Spares without a clock or placed late could break the sign-off or
+       leave logic out of reach: tied clocks left open failed the
+       ``structure`` and ``constrained`` checks, and a leaf buffer of the
+       clock tree ended 164 um from a spare.
+     - medium
+     - A stage after global placement puts 133 clusters by logic and reach,
+       outside the SRAM pin channels, with every input tied (clock
+       included). The stage keeps 30 um of the reach for later cells.
+     - sign-off of the base (run 011), ``make spare-cells``
+   * - E3
+     - The change had to be specified and tested in a copy, with the frozen
+       bench and RTL untouched, and shown to be needed.
+     - medium
+     - Patches in ``eco/`` change the RTL, model, generator, bench and
+       documents of a copy that ``make eco-copy`` builds. The patched bench
+       fails on the frozen RTL (a fault of the ECO's configuration) and on
+       the base netlist (run 011, 11 of 12 runs fail).
+     - ``make eco-bench`` in CI, the ECO's ``faults`` check
+   * - E4
+     - A metal-only change must map onto spares alone and reroute only what
+       it touches.
+     - high
+     - ``eco/ghost_inclusive.tcl`` rewires 22 spares found by place, nets
+       found by register name, and strips and reroutes only the nets whose
+       pins changed. The ECO's own configuration holds every base layer,
+       port, pin and the outline, and the top metals, to the base.
+     - the ECO's sign-off (``frozen``, ``equiv``), ``make eco-paths``
+   * - E5
+     - Reviewers could not see where the change went.
+     - low
+     - ``doc/images/eco.png`` draws the spares used and the nets rerouted
+       over the base, ``doc/images/spares.png`` the clusters.
+     - ``make picture-spares``, ``make picture-eco``
+   * - E6
+     - The SoC must get the views of the changed design and know which
+       release behaves how; SPEF hashes changed with each build.
+     - medium
+     - ``views/`` holds the ECO's views, the manifest adds the base's GDS and
+       netlist and the patched RTL's netlist, the SPEF carry a fixed date
+       field, and the integration notes give each release's ghost rule.
+     - the ECO's ``rebuilt`` check, release run 012

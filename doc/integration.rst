@@ -333,6 +333,41 @@ The pins are Metal2, spread evenly between 40 um from each corner. The pin
 placement script holds the same list, and the floorplan check holds the
 layout to it.
 
+Releases
+--------
+
+Release 1.3 carries spare cells in its base layers and the first change after
+release, ECO 1, made in metal on them. ECO 1 changes the ghost test and the
+reset value of ``GHOST_THRESHOLD`` and nothing else at the ports or
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ghost when the level sum is
+     - ``GHOST_THRESHOLD`` after reset
+     - ghost detection off at
+   * - 1.0 to 1.2, and the base of 1.3
+     - greater than ``GHOST_THRESHOLD``
+     - 8
+     - 27 or more
+   * - 1.3 (base with ECO 1)
+     - at least ``GHOST_THRESHOLD``
+     - 9
+     - 28 or more
+
+A block whose threshold is never written ghosts exactly as before, since a
+sum greater than 8 is a sum of at least 9. Software that writes the threshold
+must write one more than before to keep its old behaviour.
+
+ECO 1 changes only the connections of cells that the base already holds
+(spare cells) and the wiring on Metal1 to Metal5 and Via1 to Via4. Its
+sign-off compares its final layout with the base's and holds every cell, its
+master and place, the ports, the pins and their order, the outline, and
+TopMetal1, TopMetal2 and their vias unchanged (the ``frozen`` check of
+``signoff/parrotlet_hdr_eco.toml``, on the final layouts).
+
 Hand-off views
 --------------
 
@@ -346,9 +381,14 @@ release-views`` copies them from a build whose hand-off check passed, with
 ``views/MANIFEST.tsv``, which gives the size and SHA-256 of every view. The
 GDS, the netlist and the SPEF are listed in the manifest but not committed,
 because the GDS holds the kit's SRAM layouts and the project commits no
-netlists or parasitics. The GDS is written without time stamps, so its hash
-names the layout. The sign-off's ``rebuilt`` check holds each committed view
-equal to the one that the release build writes.
+netlists or parasitics. The GDS is written without time stamps and the SPEF
+with a fixed date field, so their hashes name the layout. The sign-off's
+``rebuilt`` check holds each committed view equal to the one that the release
+build writes.
+
+From release 1.3 the views are those of the design after ECO 1, which is what
+the SoC takes. Their manifest also lists the base's GDS and netlist and the
+netlist synthesized from the patched RTL, each by size and SHA-256.
 
 .. list-table::
    :header-rows: 1

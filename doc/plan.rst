@@ -1201,10 +1201,13 @@ Clustering and spacing
 The stage counts the logic in bins of 120 um. A bin with 40 or more logic
 cells gets one cluster for every 400 of them, at least one, each at the
 centroid of its share of the bin's cells from west to east. Logic that no
-cluster then reaches within 115 um, the reach less 20 um for a legalized
-cluster's own extent, gets a cluster at its centroid, the bin with most such
-cells first, until none is left. Each signal pin counts as a logic cell here,
-since timing repair later puts a buffer beside every port.
+cluster then reaches within 105 um gets a cluster at its centroid, the bin
+with most such cells first, until none is left. The 30 um kept back from the
+reach covers a legalized cluster's own extent (about 24 by 19 um) and the
+cells that come in after the stage. Each signal pin counts as a logic cell
+here, since timing repair later puts a buffer beside every port. With 20 um
+kept back, one leaf buffer of the clock tree ended 164 um from the nearest
+spare.
 
 Spares stay out of the channels between the line pairs' pin edges, down to
 the foot of the mouth blockage, and out of a band of the same depth under the
@@ -1249,13 +1252,55 @@ Figures of the base of release 1.3 (run 011):
    * - figure
      - value
    * - clusters
-     - 114 (94 by logic, 20 for reach)
+     - 133 (94 by logic, 39 for reach)
    * - spare cells
-     - 2,508, 7.1% of the 35,508 logic cells at global placement
+     - 2,926, 8.2% of the 35,508 logic cells at global placement
+   * - worst distance to a spare, routed
+     - 120 um (``sg13g2_tiehi``), against the 135 um reach
    * - area
-     - 30,613 um2, 1.0% of the core, one point of utilization
+     - 35,715 um2, 1.2% of the core, about one point of utilization
+       (54.6% routed, 53.7% in release 1.2)
    * - leakage, typical corner
-     - 3.5 nW a cluster, 0.40 uW in all
+     - 3.5 nW a cluster, 0.47 uW in all
+
+ECO 1
+~~~~~
+
+The first change after release makes the ghost test inclusive (a pixel is a
+ghost when its level sum is at least ``GHOST_THRESHOLD``) and resets the
+threshold to 9, which keeps the old behaviour for a block whose threshold is
+never written. The patches in ``eco/`` change the RTL, the model, the bench
+and the documents of a copy, and ``eco/ghost_inclusive.tcl`` makes the
+change in metal on the base's final database. The script finds every net by
+the name of the register that drives or loads it and takes the nearest free
+spare of each type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - nets
+   * - sum equal to the threshold, each lane
+     - 3 ``xnor2`` on bits 0 to 2 into a ``nand3``, 2 ``xor2`` on bits 3
+       and 4 into a ``nor2``, an ``inv`` on the ``nor2``
+     - ``window_sum_r8`` and ``frame_ghost_threshold`` outputs
+   * - at least, each lane
+     - an ``inv`` on the old compare, an ``o21ai`` that gives equal or
+       greater
+     - the old compare, ``ghost_r9`` data input
+   * - reset value 9
+     - a ``nor2`` and an ``inv`` that OR the bus reset into bit 0's data
+     - ``ghost_threshold[0]`` data input, the bus reset behind the second
+       synchronizer stage
+
+The bus reset's sense is read from the library's timing arcs of the gate
+that follows the synchronizer, so the script builds the OR from a NOR2 and an
+inverter where that gate inverts, and from an inverter and a NAND2 where it
+buffers. The cluster's tie-high stays unused: the sign-off's frozen check
+counts a cell that had no connection at all as added once a change connects
+it (``cells_added`` read 1 in a trial that used one), so a constant is built
+from gates instead.
 
 Size
 ----
