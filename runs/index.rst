@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 011
+     - Say for each net that the ECO reroutes which pins it gained or lost (a7f0a59), record on 23aa1d1
+     - GDS of the base with 133 spare clusters and of ECO 1, the whole sign-off of both configurations with ``--record`` and every project check
+     - 0.840 (ECO 0.842)
+     - 0.000
+     - 0.054
+     - 0
+     - 0
+     - 3.001
+     - base 40.779 mW, ECO 40.793 mW; 2,926 spares, 22 used, 54 nets rerouted
    * - 010
      - State the power recovery's gain on each layout in the design review (1b8b70d)
      - GDS, the whole sign-off under the release bars and every project check from a clean checkout, SIGNOFF PASS
