@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 012
+     - Give the plan the spare-cell cost of the base of release 1.3 and the mapping of ECO 1 onto spares (dfa86ba)
+     - GDS of the base and of ECO 1, both sign-offs under the release bars and every project check from a clean checkout, SIGNOFF PASS for both
+     - 0.840 (ECO 0.842)
+     - 0.000
+     - 0.054
+     - 0
+     - 0
+     - 3.001
+     - release 1.3: base 40.779 mW, ECO 40.793 mW
    * - 011
      - Say for each net that the ECO reroutes which pins it gained or lost (a7f0a59), record on 23aa1d1
      - GDS of the base with 133 spare clusters and of ECO 1, the whole sign-off of both configurations with ``--record`` and every project check
