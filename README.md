@@ -12,98 +12,126 @@ ports and AXI4-Lite registers.
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed design of the release run (line-window macros as rotated strips along
+*Routed base of the release run (line-window macros as rotated strips along
 the north edge, level memory at the north-east corner, streams on the south
 edge, register bus and scan on the west edge), drawn by `make picture-routed`
-in run 010.*
+in run 012.*
 
-**Release 1.2** is commit 1b8b70d (*State the power recovery's gain on each
-layout in the design review*), which cuts the power for the workload and at
-sensor rate with the function unchanged. `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of that commit gave SIGNOFF
-PASS under the release bars, and every project check passed (run 010, *Run
-010: release 1.2*, in `runs/`). The locked testbench passes unchanged. Power
-by class, from the sign-off's power check on release 1.1 (run 009) and release
-1.2 (run 010), typical corner:
+**Release 1.3** is commit dfa86ba (*Give the plan the spare-cell cost of the
+base of release 1.3 and the mapping of ECO 1 onto spares, ...*). It adds
+spare cells to the base layers and makes the first change after release,
+ECO 1, as a metal-only change on them: a pixel is a ghost when its level sum is at
+least `GHOST_THRESHOLD`, which now resets to 9, so a block whose threshold is
+never written behaves as before (*Parrotlet-HDR integration notes*,
+Releases). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+that commit rebuilt the base and the ECO and gave SIGNOFF PASS for both
+configurations, `parrotlet_hdr` and `parrotlet_hdr-eco`, with every project
+check, in 79 minutes (run 012). The frozen RTL and the locked testbench are
+unchanged. ECO 1's RTL, model, bench and document changes are patches in
+`eco/` that make applies to a copy.
 
-| class | workload 1.1 | workload 1.2 | paced 1.1 | paced 1.2 |
-|---|---|---|---|---|
-| flops | 22.55 mW | 14.88 mW | 20.57 mW | 11.05 mW |
-| line-window SRAMs | 15.24 | 13.75 | 10.85 | 9.81 |
-| clock buffers and inverters | 8.16 | 4.54 | 8.07 | 3.71 |
-| logic | 5.80 | 5.38 | 4.33 | 3.97 |
-| level SRAM | 2.42 | 2.15 | 1.71 | 1.53 |
-| clock gates | 0.29 | 0.29 | 0.29 | 0.34 |
-| total | 54.46 | 41.00 (-24.7%) | 45.82 | 30.41 (-33.6%) |
+| figure | release 1.2 | base of 1.3 | 1.3 after ECO 1 |
+|---|---|---|---|
+| setup, func, slow (kept above +0.417 ns) | +1.091 ns | +0.840 ns | +0.842 ns |
+| hold, fast, func / shift | +0.055 / +0.054 ns | +0.054 / +0.058 ns | +0.054 / +0.058 ns |
+| power, workload / sensor rate | 41.005 / 30.41 mW | 40.779 / 30.22 mW | 40.793 / 30.23 mW |
+| spare cells | none | 2,926 in 133 clusters, every logic cell within 120 um of each type | 22 in use, 2,904 left |
+| nets rerouted by the ECO | | | 54, and no cell added, removed, moved or resized |
 
-- Each pipeline stage clocks only when the pixel it loads is valid, so
-  bubbles, line gaps, blank lines and a stalled sink stop the stage clocks.
-  The noise table's read registers, the level pipe and ghost pipe and the
-  stream slices follow their data, and rows 0 and 1 of a frame no longer
-  read the line and level SRAMs. The gating audit holds every gate and SRAM
-  to its loads on every bench run.
-- Each register-bank register clocks only on a write to it, behind a gate on
-  `clk_axil` that scan holds open (0.58 to 0.14 mW).
-- The clock tree is derived in the plan from its loads: leaves of
-  `sg13g2_inv_2` aimed at 150 ps, 1,075 tree cells against 1,130, 4.54 mW
-  against 8.16 mW.
-- A power recovery stage sizes cells down after global routing. It gained
-  0.24 mW on release 1.1's layout and nothing measurable on 1.2's, since the
-  flops' clock pins and the SRAMs draw most of the power.
-- The text views of the release (LEF, Liberty per corner, both SDCs, pin
-  order) are committed in `views/` with a manifest of every view's size and
-  SHA-256. The netlist, GDS and SPEF are in the manifest only.
-- Functional setup at slow fell from +1.147 to +1.091 ns. Hold at fast is
-  +0.055 ns in the functional mode (from +0.090) and +0.054 ns in shift
-  (from +0.023), so the worst hold rose from 23 to 54 ps.
+- The plan derives the spares' reach (135 um) from the 0.417 ns of setup
+  that every path keeps for a later change, their mix from the netlist's
+  own, and their clustering and cost (*Parrotlet-HDR design plan*, Spare
+  cells). `make spare-cells` holds every logic cell within that reach.
+- ECO 1 rewires 22 spares on the base's final database
+  (`eco/ghost_inclusive.tcl`) and reroutes only the 54 nets whose pins
+  changed. Its own sign-off configuration holds every cell, port, pin and
+  the outline, and the top metals, to the base, and proves the netlist equal
+  to the synthesized patched RTL. The worst path through a spare keeps
+  +4.330 ns of setup (slow) and +0.443 ns of hold (fast).
+- `views/` holds the views of the design after ECO 1, whose manifest also
+  lists the base's GDS and netlist. The SPEF now repeat byte for byte.
 
-Later commits change only the README, the run records, the plan's notes and
-the routed picture. What stays thin is listed under Status. Release 1.1 is
-commit 9fed959 (run 008) and release 1.0 commit 6f6bac4 (run 007).
+What stays thin: functional setup fell by 0.25 ns with the spares in place;
+after ECO 1 the nearest free XNOR2 lies up to 269 um from logic near the
+level memory, beyond the 135 um reach; spare flops are outside the scan
+chains until a change stitches them; the cells in the SRAM channels reach a
+spare only through the channel's mouth. Release 1.2 is commit 1b8b70d (run
+010), release 1.1 commit 9fed959 (run 008) and release 1.0 commit 6f6bac4
+(run 007). Later commits change only the README, the run records and the
+routed picture.
+
+`doc/images/spares.png` draws the 133 clusters over the routed base and
+`doc/images/eco.png` the spares and nets of ECO 1 (`make picture-spares`,
+`make picture-eco`, run 011).
 
 ## Targets and results
 
-Figures come from run 010 (release 1.2) unless another run is named.
+Figures come from run 012 (release 1.3) for the design after ECO 1, with the
+base of 1.3 where it differs, unless another run is named.
 "sign-off" means the installed sign-off command measured the figure; the other rows come from the
 project's own checks and name their make target. What the checks leave out is
 listed under Status.
 
 | target | specification | measured | by |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 3% uncertainty | 120 MHz (8.333 ns) | setup slack +1.091 ns (func, slow), +2.606 (typ), +2.984 (fast); shift mode +17.016 at slow | sign-off, every mode and corner |
+| core clock, slow corner, 5% OCV, 3% uncertainty | 120 MHz (8.333 ns) | setup slack +0.842 ns (func, slow; base +0.840), +2.733 (typ), +3.093 (fast); shift mode +16.595 at slow | sign-off, every mode and corner |
 | register bus clock | 60 MHz, core clock divided by two | timed with the core clock in the same figures; crossing check passes | sign-off |
-| hold, 50 ps uncertainty | no violation | +0.055 ns (func, fast), +0.054 ns (shift, fast, the worst) | sign-off |
+| hold, 50 ps uncertainty | no violation | +0.054 ns (func, fast, the worst), +0.058 ns (shift, fast), base the same | sign-off |
 | throughput | at least 240 Mpixel/s | 240.01 Mpixel/s (workload run) | sign-off, bench |
 | update latency | at most 16 cycles | 15 (workload run), 16 (paced run, sensor rate) | sign-off, bench |
-| register file read | one cycle, registered address to registered entry, every flop gated | every one of 720 table flops behind one of 34 clock gates, one gate per entry and one per half of the read ports; address to entry +2.047 ns at slow, hold +0.106 ns at fast | `make table-gating`, `make table-read-timing` |
-| cells | about 32,000 (8 to 16 knots), under the 64,000 ceiling | 32,019 cells after synthesis at 8 knots; 31,265 without buffers and ties | sign-off (`synth_cells`); synthesis stage's `cells.rpt` (`flow/cell_count.py`) |
-| outline | frozen: 2,219.52 x 1,387.26 um, 52% starting utilization | die area 3,079,051 um2 (goal 3,079,000 to 3,079,100 met), 53.7% routed | sign-off goal; floorplan stage |
+| register file read | one cycle, registered address to registered entry, every flop gated | every one of 720 table flops behind one of 34 clock gates, one gate per entry and one per half of the read ports; address to entry +2.280 ns at slow, hold +0.118 ns at fast | `make table-gating`, `make table-read-timing` |
+| cells | about 32,000 (8 to 16 knots), under the 64,000 ceiling | 32,099 cells after synthesis of the patched RTL at 8 knots (base 32,019), and 2,926 spare cells in the layout | sign-off (`synth_cells`); synthesis stage's `cells.rpt` (`flow/cell_count.py`); spare stage |
+| outline | frozen: 2,219.52 x 1,387.26 um, 52% starting utilization | die area 3,079,051 um2 (goal 3,079,000 to 3,079,100 met), 54.6% routed with the spares (53.7% in release 1.2) | sign-off goal; floorplan stage |
 | pins | streams south in the hub's order; bus, clocks, resets, scan west | 180 south in order, 134 west | `scripts/check_floorplan.py`, hand-off pin order |
 | routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5 | sign-off, floorplan check |
 | scan | full scan, eight chains, shift at 25 MHz | 8 chains of 614 or 615 flops, shift simulation passes | `make scan-shift-sim` |
-| static IR drop | within 3% per rail | 0.12% (1.42 mV) fed along the straps; 0.15% with the supply at TopMetal2 crossings every 400 um | sign-off; `make ir-crossings` |
-| current density | the kit's DC limits | worst 13.1% of the limit (Metal1) | `make current-density` |
-| decap | near clock roots, SRAM edges and lanes | 299 pF, 9,213 cells, 108,363 um2, placed before detailed routing | flow, detailed-route stage |
-| power, workload | at most 50.0 mW, 8% below release 1.1 | 41.00 mW (54.46 in release 1.1, run 009); leakage 0.017 mW | sign-off goal |
-| power, sensor rate | 20% below release 1.1 (45.82 mW), at most 36.66 mW | 30.41 mW (-33.6%) | `make power-split` on the sign-off's power check of the paced run |
-| clock gating | no stage clock without a valid pixel, no needless SRAM enable, register bank gated | zero needless pulses and enables on every held bench run, outside three stated residues; 292 of 300 bank and shadow flops behind gates, 8 free by design; every enable timed, worst +2.053 ns setup (slow) and +0.233 ns hold (fast) | `make gating-audit`, `make register-gating`, `make gate-enable-slack` |
+| static IR drop | within 3% per rail | 0.10% (1.17 mV) fed along the straps; 0.13% with the supply at TopMetal2 crossings every 400 um | sign-off; `make ir-crossings` |
+| current density | the kit's DC limits | worst 11.1% of the limit (Metal1) | `make current-density` |
+| decap | near clock roots, SRAM edges and lanes | 295.5 pF, 9,060 cells, placed before detailed routing | flow, detailed-route stage |
+| power, workload | at most 50.0 mW, 8% below release 1.1 | 40.79 mW (base 40.78, release 1.2 41.00, release 1.1 54.46 in run 009); spares 0.000 mW | sign-off goal; `make power-split` |
+| power, sensor rate | 20% below release 1.1 (45.82 mW), at most 36.66 mW | 30.23 mW (base 30.22) | `make power-split` on the sign-off's power check of the paced run |
+| clock gating | no stage clock without a valid pixel, no needless SRAM enable, register bank gated | zero needless pulses and enables on every held bench run, outside three stated residues; 292 of 300 bank and shadow flops behind gates, 8 free by design; every enable timed, worst +1.962 ns setup (slow) and +0.229 ns hold (fast) | `make gating-audit`, `make register-gating`, `make gate-enable-slack` |
 | DRC, LVS, antennas | clean | clean (kit SRAMs as black boxes) | sign-off |
 | coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps; 29 of 30 and 20 of 20 mutants caught, on the locked testbench | sign-off |
 | hand-off views | every view, read back | GDS, LEF, Liberty and SPEF for slow, typical and fast, netlist, SDC of both modes and the pin order; each corner's model within 4 ps optimistic and 9 ps pessimistic of flat timing in every port group; no arcs on the reset pins; scan shift as a table of port budgets; the text views committed in `views/` with a manifest of every view's size and SHA-256 | `make handoff`, `make model-port-slack`, `make shift-port-budgets`, `make release-views`, the sign-off's `rebuilt` |
 | LEF abstract | usable by the SoC's router and grid | 314 of 314 pins routed in a top that holds the abstract alone, none through an obstruction, 0 router violations, 205 of 205 TopVia2 crossings at a 400 um pitch | `make integration-trial` |
-| clock pins | `clk_axil` within 100 ps of `clk_core` | crossings tolerate 235 ps late and 177 ps early (fast), 382/296 ps (typical), 677/496 ps (slow) | `make clock-window` |
-| scan enable | timed against the 25 MHz shift clock | 5,025 scan enable pins (4,919 flops and 106 gates), setup +23.396 ns (slow), hold +0.813 ns (fast), at most 4.458 ns from the pin | `make scan-enable-timing` |
+| clock pins | `clk_axil` within 100 ps of `clk_core` | crossings tolerate 206 ps late and 239 ps early (fast, base of 1.3) | `make clock-window` |
+| scan enable | timed against the 25 MHz shift clock | 5,025 scan enable pins (4,919 flops and 106 gates; the spare flops hold theirs low), setup +22.407 ns (slow), hold +0.198 ns (fast), at most 5.736 ns from the pin (base of 1.3) | `make scan-enable-timing` |
+| spare cells | every logic cell within reach of a spare of each type, for a metal-only change | 2,926 cells in 133 clusters of 22, 8.2% of the logic; worst distance 120 um against the plan's 135 um | `make spare-cells` on the base |
+| ECO 1 | metal-only, on spares alone, own sign-off with a frozen base | 22 spares, 54 nets rerouted, no cell added, removed, moved or resized; paths through the spares +4.330 ns setup (slow), +0.443 ns hold (fast) | the ECO's sign-off (`frozen`, `equiv`), `make eco-paths` |
 
 ## Status
 
 The RTL was frozen at the first sign-off and changed after freeze for the
 review findings R6 and R7 and, for power alone, P2 and P3 (*Parrotlet-HDR
-design review*). Run 006 closed the block again in the frozen outline, run
-007 released it as 1.0, run 008 as 1.1 and run 010 as 1.2. These points stay
-thin or unchecked:
+design review*). Release 1.3 leaves it frozen and makes ECO 1 as patches and
+a metal-only change. Run 006 closed the block again in the frozen outline,
+run 007 released it as 1.0, run 008 as 1.1, run 010 as 1.2 and run 012 as
+1.3. These points stay thin or unchecked:
 
-- Hold has 54 ps of slack at the fast corner in both modes, on the input
-  path from `state_in_tdata[7]` into the state slice's skid entry.
+- Hold has 54 ps of slack at the fast corner in the functional mode, on the
+  input path from `state_in_tdata[12]` into the state slice's skid entry.
+- Functional setup at slow is +0.840 ns on the base of 1.3, 0.25 ns below
+  release 1.2, with the spare clusters among the lane logic as the likely
+  cause (not isolated). It stays 0.423 ns above the margin kept for later
+  changes.
+- After ECO 1 the nearest free XNOR2 is up to 269 um and the nearest free
+  XOR2 up to 210 um from logic near the level memory, beyond the plan's
+  135 um reach; `make spare-cells-left` reports it and does not judge it.
+- Spare flops sit outside the scan chains with their clock tied low. A
+  change that uses one must clock, reset and stitch it in metal, or the
+  design is no longer full scan. ECO 1 uses none.
+- The SRAM capture and output registers in the pin channels (about 2,600
+  cells) reach a spare only through the channel's mouth, which no spare may
+  enter.
+- The sign-off's `[frozen]` table holds the layers that it lists, so the
+  ECO's configuration lists the top metals and their vias, which the change
+  must not touch, rather than Metal1 to Metal5, which it may. The command
+  counts a spare with no connection at all, such as the cluster's tie-high,
+  as added once a change first connects it, so ECO 1 builds its constant
+  from gates.
+- The patched bench's expected results for thresholds 28 and 31 rest on the
+  model alone; the bench's own check covers the ghost decisions only.
 - The supply analysis at the SoC's crossings assumes crossings 2.2 um
   square, models none of the SoC's TopMetal2 and TopVia2, and checks the
   kit's average DC current limits only, with no temperature or RMS limit.
@@ -160,10 +188,8 @@ thin or unchecked:
   paced run lasts 32.6 us, reset included, so its figure carries the start of
   the run. The power recovery stage gains nothing measurable on release
   1.2's layout, within the 0.1 mW spread between layouts.
-- The clock skew at the flops is 0.103 ns at the fast corner, 3 ps over the
-  plan's aim of 0.10 ns.
-- `views/` holds the text views but not the netlist, since the project
-  commits no netlists. The manifest gives the netlist's size and SHA-256.
+- `views/` holds the text views but not the netlists, since the project
+  commits no netlists. The manifest gives their sizes and SHA-256.
 
 ## Layout of the repository
 
@@ -177,7 +203,7 @@ thin or unchecked:
 | `flow/` | layout scripts, one per stage, their settings, and the hand-off views |
 | `scripts/` | the project's own checks and analyses (floorplan and scan targets, scan shift simulation, reset check, register file and register-bank gating, gating audit, gate enables, power split, clock tree, supply at the crossings, current density, clock-pin window, scan-enable timing, pictures, report tables) |
 | `views/` | the text views of the current release, generated by `make release-views`, with their manifest |
-| `eco/` | ECO 1 as patches to a copy of the frozen sources, and the make include that builds the copy |
+| `eco/` | ECO 1: patches to a copy of the frozen sources, the make include that builds the copy, and the metal-only change on the base's routed database (`ghost_inclusive.tcl`) |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -187,7 +213,9 @@ thin or unchecked:
 
 The tools are described in `tools/README.rst`. Sign-off is the installed
 `signoff` command, which the project needs and configures in
-`signoff/parrotlet_hdr.toml`; only its SIGNOFF PASS counts as signed off.
+`signoff/parrotlet_hdr.toml` for the base and `signoff/parrotlet_hdr_eco.toml`
+for ECO 1, both on `signoff/parrotlet_hdr_common.toml`; only its SIGNOFF PASS
+counts as signed off.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -201,12 +229,14 @@ lock,design,bench,coverage,mutants`); the patched model's tests and the lock,
 design and bench checks of ECO 1 on its patched copy (`make eco-model-test`,
 `make eco-bench`, with `signoff/parrotlet_hdr_eco.toml`); and the flow
 through placement with equivalence of the synthesized and placed netlists,
-the constraint checks, the floorplan check and its two bad inputs, and the
-early sign-off.
+the constraint checks, the floorplan check and its two bad inputs, the
+early sign-off, and the spares' reach on the placed design with its bad
+input.
 
 `make signoff` builds the design from the RTL to GDS, runs the whole
-sign-off and then the project's own checks, each with its bad input; it took
-30 minutes on 4 threads in run 010. `SIGNOFF_FLAGS=--record` renews
+sign-off and then the project's own checks, each with its bad input, and
+then makes ECO 1 on the base and signs it off with its own checks (`make
+eco-signoff`); it took 79 minutes on 4 threads in run 012. `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv` in a run of its own, and `SIGNOFF_FLAGS=--release` judges
 the release bars.
 Other targets: `make model` regenerates the cases, `make place` runs the flow
@@ -216,5 +246,7 @@ to detailed placement, `make handoff` writes and checks the views for the SoC,
 the routed cells by unit, `make power-split` measures the power of the
 workload and paced runs by class and unit, `make gating-audit` counts the
 clock pulses and SRAM enables that load nothing a later output uses, `make
-clock-tree-report` gives the trees per corner, and `make release-views`
-copies the text views of a checked build into `views/`.
+clock-tree-report` gives the trees per corner, `make spare-cells` checks the
+spares' reach, `make eco-copy`, `make eco-synth`, `make eco-gds` and `make
+eco-paths` build and time ECO 1, and `make eco-release-views` copies the
+text views of the checked ECO build into `views/`.
