@@ -34,6 +34,17 @@ Three trials decided the stage before the recorded layout.
   the nearest spare of every type. With 30 um kept back the stage puts 133
   clusters where it put 122, and the worst distance is 120 um.
 
+The stage writes each cluster's place, the logic cells it was placed for and
+its origin (a bin, or the reach) to ``spares/spares.rpt`` of the build, 133
+rows in this run, of which the first are::
+
+   cluster         x_um      y_um   logic  origin
+   spare_000      88.79    314.43      68  bin 0 2
+   spare_001     203.74    318.94     204  bin 1 2
+   spare_002     201.32    422.85     551  bin 1 3
+   ...
+   spare_094    1861.53   1113.05     128  cover 15 9
+
 The scan-enable timing check and the power split each stopped on the spare
 flops (``scan_en reaches 4919 of 5052 scan flops``, ``instance
 spare_000_sg13g2_sdfrbpq_1_0 lies in no known unit``). The first now leaves
