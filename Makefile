@@ -1,5 +1,6 @@
 DESIGN_TOP := parrotlet_hdr
-FLOW_DIR   ?= build/flow
+include flow/grades.mk
+FLOW_DIR   ?= $(GRADE_BUILD)/flow
 THREADS    := 4
 RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 
@@ -24,7 +25,6 @@ SLOW_LIBERTY := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcel
                 $(call view,lib,$(LEVEL_MACRO)_slow_1p08V_125C.lib,sg13g2_sram)
 
 # CONSTRAINTS
-FUNC_SDC  := constraints/parrotlet_hdr_func.sdc
 SHIFT_SDC := constraints/parrotlet_hdr_shift.sdc
 
 # STAGES
@@ -42,7 +42,7 @@ TIMING_DIR        := $(FLOW_DIR)/timing
 PICTURE_DIR       := $(FLOW_DIR)/picture
 KEY_DIR           := $(FLOW_DIR)/keys
 SIGNOFF_EARLY_DIR := $(FLOW_DIR)/signoff-early
-SIGNOFF_BENCH_DIR := build/signoff-bench
+SIGNOFF_BENCH_DIR := $(GRADE_BUILD)/signoff-bench
 
 SYNTH_SDC      := $(FUNC_SDC)
 EQUIV_BUDGET_S ?= 1200
@@ -274,13 +274,13 @@ check-outline-bad: $(SYNTH_DIR)/synth.v
 
 # SIGN-OFF
 # Every run writes to a folder of its own, which the command empties first.
-signoff-bench:
+signoff-bench: $(FUNC_SDC)
 	mkdir -p $(SIGNOFF_BENCH_DIR)
-	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_DIR)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_DIR)
 
 signoff-early: $(PLACED_DIR)/placed.odb
 	mkdir -p $(SIGNOFF_EARLY_DIR)
-	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) --early $(PLACED_DIR)/placed.def --out $(SIGNOFF_EARLY_DIR)
+	signoff run $(GRADE_CONFIG) -j $(THREADS) --early $(PLACED_DIR)/placed.def --out $(SIGNOFF_EARLY_DIR)
 
 # CI
 model-test:
@@ -315,13 +315,13 @@ ci:
 # input, and the reach of the spare cells. Then ECO 1 is made on the base and
 # signed off with its own checks (eco-signoff). Every step runs, and the
 # target fails if any of them does.
-SIGNOFF_DIR ?= build/signoff
+SIGNOFF_DIR ?= $(GRADE_BUILD)/signoff
 # --record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
 
 signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	status=0; \
-	signoff run signoff/parrotlet_hdr.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def \
 	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) || status=1; \
 	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \

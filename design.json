@@ -79,7 +79,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/parrotlet_hdr_func.sdc"
+      "build/constraints/parrotlet_hdr_func.sdc"
     ]
   },
   "goal": {

@@ -6,7 +6,7 @@ eco_layout_default_goal := $(.DEFAULT_GOAL)
 # The change is made on the base's final database by a script in eco/, and
 # written as the fill stage of a flow folder of its own. The final and GDS
 # stages of that folder then run as they do for the base.
-ECO_DIR        ?= build/eco
+ECO_DIR        ?= $(GRADE_BUILD)/eco
 ECO_SCRIPT     := eco/ghost_inclusive.tcl
 ECO_FILL       := $(ECO_DIR)/fill/fill.odb
 ECO_FINAL_DEF  := $(ECO_DIR)/final/final.def
@@ -15,13 +15,13 @@ ECO_GDS        := $(ECO_DIR)/gds/$(DESIGN_TOP).gds
 # Every later target of the ECO runs in its folder with the ECO's database
 # taken as built, so that no stage of the base runs there, and with the
 # patched RTL, so that synthesis is never asked for the frozen one.
-ECO_SIGNOFF_DIR  ?= build/signoff-eco
+ECO_SIGNOFF_DIR  ?= $(GRADE_BUILD)/signoff-eco
 ECO_RELEASE_EXTRA = base/$(DESIGN_TOP).gds=$(GDS_DIR)/$(DESIGN_TOP).gds \
                     base/$(DESIGN_TOP).v=$(HANDOFF_DIR)/$(DESIGN_TOP).v \
                     eco_synth/$(DESIGN_TOP).v=$(ECO_DIR)/synth/synth.v
-ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" \
-           SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_RUN_DIR=build/signoff-power-eco \
-           POWER_CONFIG_workload=signoff/parrotlet_hdr_eco.toml POWER_CONFIG_paced=signoff/parrotlet_hdr_eco_paced.toml \
+ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+           SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) POWER_RUN_DIR=$(GRADE_BUILD)/signoff-power-eco \
+           POWER_CONFIG_workload=$(GRADE_ECO_CONFIG) POWER_CONFIG_paced=$(GRADE_ECO_PACED_CONFIG) \
            RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
 
 .PHONY: eco-synth eco-layout eco-gds eco-paths eco-signoff eco-release-views picture-eco
@@ -29,7 +29,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildca
 # The patched RTL, synthesized as the base is, is what the ECO's netlist is
 # proved against.
 eco-synth: eco-copy
-	$(MAKE) FLOW_DIR=$(ECO_DIR) RTL_FILES="$(sort $(wildcard $(ECO_DIR)/src/rtl/*.sv))" synth
+	$(MAKE) FLOW_DIR=$(ECO_DIR) RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" synth
 
 eco-layout: $(ECO_FILL)
 
@@ -79,7 +79,7 @@ eco-release-views: eco-gds $(HANDOFF_WORK_DIR)/views.done
 eco-signoff: eco-synth eco-gds $(HANDOFF_WORK_DIR)/views.done
 	status=0; \
 	$(ECO_MAKE) $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
-	signoff run signoff/parrotlet_hdr_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
+	signoff run $(GRADE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-paths || status=1; \
 	$(ECO_MAKE) spare-cells-left || status=1; \
 	$(ECO_MAKE) power-split || status=1; \

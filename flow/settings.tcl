@@ -8,7 +8,7 @@ set tech_lef     $::env(TECH_LEF)
 set cell_lefs    $::env(CELL_LEFS)
 set slow_liberty $::env(SLOW_LIBERTY)
 set rc_settings  $::env(PLATFORM_DIR)/setRC.tcl
-set func_sdc     constraints/parrotlet_hdr_func.sdc
+set func_sdc     $::env(FUNC_SDC)   ;# the grade's functional constraints
 set line_master  RM_IHPSG13_1P_512x64_c2_bm_bist
 set level_master RM_IHPSG13_1P_512x32_c2_bm_bist
 

@@ -3,7 +3,7 @@
 analysis_default_goal := $(.DEFAULT_GOAL)
 
 ANALYSIS_DIR ?= $(FLOW_DIR)/analysis
-SIGNOFF_DIR  ?= build/signoff
+SIGNOFF_DIR  ?= $(GRADE_BUILD)/signoff
 ROUTED_DEF   := $(FLOW_DIR)/final/final.def
 
 .PHONY: gate-enable-slack gate-enable-slack-bad ir-crossings ir-crossings-bad current-density current-density-bad table-gating table-gating-bad \

@@ -3,7 +3,7 @@
 clock_tree_default_goal := $(.DEFAULT_GOAL)
 
 ANALYSIS_DIR ?= $(FLOW_DIR)/analysis
-SIGNOFF_DIR  ?= build/signoff
+SIGNOFF_DIR  ?= $(GRADE_BUILD)/signoff
 
 .PHONY: clock-tree-report clock-tree-report-bad
 

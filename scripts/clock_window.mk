@@ -3,7 +3,7 @@
 clock_window_default_goal := $(.DEFAULT_GOAL)
 
 ANALYSIS_DIR ?= $(FLOW_DIR)/analysis
-SIGNOFF_DIR  ?= build/signoff
+SIGNOFF_DIR  ?= $(GRADE_BUILD)/signoff
 
 .PHONY: clock-window clock-window-bad
 

@@ -2,7 +2,7 @@
 # default goal is restored at the end.
 gating_audit_default_goal := $(.DEFAULT_GOAL)
 
-GATING_AUDIT_DIR     := build/gating_audit
+GATING_AUDIT_DIR     := $(GRADE_BUILD)/gating_audit
 GATING_AUDIT_BAD_DIR := $(GATING_AUDIT_DIR)/bad
 GATING_AUDIT_RUNS    ?= workload paced back_to_back stalls_1 stalls_2 sizes extremes \
                         registers reset_axil test_mode markers reset_core

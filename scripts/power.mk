@@ -10,10 +10,10 @@ ROUTED_DEF   ?= $(FLOW_DIR)/final/final.def
 # SIGN-OFF POWER OF EACH RUN
 # The sign-off's own power check on the routed design, with the activity of
 # the workload run or of the sensor-rate run, each in a folder of its own.
-POWER_RUN_DIR         ?= build/signoff-power
+POWER_RUN_DIR         ?= $(GRADE_BUILD)/signoff-power
 POWER_RUNS            := workload paced
-POWER_CONFIG_workload := signoff/parrotlet_hdr.toml
-POWER_CONFIG_paced    := signoff/parrotlet_hdr_paced.toml
+POWER_CONFIG_workload := $(GRADE_CONFIG)
+POWER_CONFIG_paced    := $(GRADE_PACED_CONFIG)
 
 power-workload: $(POWER_RUN_DIR)/workload/power/instances.tsv
 power-paced: $(POWER_RUN_DIR)/paced/power/instances.tsv
@@ -29,10 +29,11 @@ POWER_SPLIT_DIR := $(ANALYSIS_DIR)/power_split
 POWER_SPLIT      = python3 scripts/power_split.py --liberty $(SLOW_LIBERTY) --gate 'sg13g2_*lgcp*' \
                    --line-macro '$(LINE_MACRO)*' --level-macro '$(LEVEL_MACRO)*'
 
-# Each run has a target: at most 50.0 mW at the workload, and at the sensor
-# rate 20 % below release 1.1's 45.822 mW (run 009).
-POWER_TARGET_MW_workload := 50.0
-POWER_TARGET_MW_paced    := 36.657
+# Each run has a target, set by the grade: at the workload the 120 MHz
+# grade's 50.0 mW goal, or the 140 MHz grade's energy goal of 0.180 nJ a
+# pixel at 280.03 Mpixel/s; at the sensor-rate run the grade's paced target.
+POWER_TARGET_MW_workload := $(GRADE_WORKLOAD_TARGET_MW)
+POWER_TARGET_MW_paced    := $(GRADE_PACED_TARGET_MW)
 
 power-split: $(foreach run,$(POWER_RUNS),$(POWER_SPLIT_DIR)/$(run).rpt)
 

@@ -2,7 +2,7 @@
 # default goal is restored at the end.
 xcheck_default_goal := $(.DEFAULT_GOAL)
 
-XCHECK_DIR       := build/xcheck
+XCHECK_DIR       := $(GRADE_BUILD)/xcheck
 XCHECK_BAD_DIR   := $(XCHECK_DIR)/unreset
 XCHECK_BAD_FILES := $(addprefix $(XCHECK_BAD_DIR)/rtl/,$(notdir $(RTL_FILES)))
 XCHECK_SEEDS     := 1 2

@@ -1,4 +1,5 @@
-include = "signoff/parrotlet_hdr.limits.toml"
+# Settings that both speed grades share. Each grade's own file includes this
+# one and that grade's locked limits; this file includes no limits.
 related_clocks = [["clk_core", "clk_axil"]]
 
 [[macro]]
@@ -8,13 +9,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 # MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/parrotlet_hdr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/parrotlet_hdr_shift.sdc"]
+# Each grade names its modes, since the functional mode's constraints are its
+# own and the first mode named is the main one. Shift is the same for both.
 
 # CROSSINGS
 [[crossing]]
@@ -73,9 +69,3 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 module = "hdr_gain_update"
 text = ["if (radiance_sum[19]) begin", "end else if (radiance_sum[18]) begin", "assign updated_variance = variance_difference[18]"]
 reason = "the update's clamps cannot act: with K at most 4095/4096 the new radiance lies between the prior and the sample, and the new variance between zero and the prior"
-
-# POWER
-# Release 1.2 is held 8 % below release 1.1's 54.46 mW at the workload.
-[[goal]]
-figure = "power_mw"
-max = 50.0

@@ -1,4 +1,4 @@
-include = "signoff/parrotlet_hdr_common.toml"
+include = "signoff/parrotlet_hdr_120_grade.toml"
 name = "parrotlet_hdr-eco"
 design = "build/eco/src/design.json"
 
