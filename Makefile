@@ -64,6 +64,7 @@ include flow/release_views.mk
 include flow/integration.mk
 include flow/eco_layout.mk
 include scripts/xcheck.mk
+include scripts/shadow_hold.mk
 include scripts/analysis.mk
 include scripts/power.mk
 include scripts/scan_enable.mk
@@ -296,6 +297,7 @@ ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floor
 # Sub-makes keep this order under -j, and the first failure ends the run.
 ci:
 	$(MAKE) model-test
+	$(MAKE) shadow-hold shadow-hold-bad
 	$(MAKE) signoff-bench
 	$(MAKE) eco-model-test
 	$(MAKE) eco-bench
