@@ -29,7 +29,7 @@ GRADE_PACED_CONFIG     := signoff/parrotlet_hdr_140_paced.toml
 GRADE_ECO_CONFIG       := signoff/parrotlet_hdr_140_eco.toml
 GRADE_ECO_PACED_CONFIG := signoff/parrotlet_hdr_140_eco_paced.toml
 GRADE_DESIGN           := $(GRADE_BUILD)/design.json
-GRADE_SDC_APPEND       :=
+GRADE_SDC_APPEND       := constraints/parrotlet_hdr_func_shadows.sdc
 GRADE_VIEWS            := views/g140
 GRADE_WORKLOAD_TARGET_MW := 50.4
 # the same energy per paced run as the 120 MHz grade's bar: 36.66 x 8.333 / 7.142
