@@ -15,7 +15,7 @@ CELL_COLOUR = 0xc8c8c8
 MACRO_COLOUR = 0x000000
 SPARE_COLOUR = 0x1060d0
 USED_COLOUR = 0xe01010
-WIRE_COLOUR = 0xe01010
+WIRE_COLOUR = 0x109040
 SKIPPED_MASTER = re.compile(r"_(fill|decap)")
 LEGEND_ROW = 80.0   # um
 
@@ -58,7 +58,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="spare")
-    parser.add_argument("--eco-report", help="the ECO's report: its spares and rerouted nets are drawn in red")
+    parser.add_argument("--eco-report", help="the ECO's report: its spares in use are drawn in red, its rerouted nets in green")
     parser.add_argument("--eco-def", help="the ECO's routed DEF, for the rerouted wires")
     parser.add_argument("--picture", required=True)
     parser.add_argument("--width", type=int, default=1600)
@@ -133,9 +133,10 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
+    # The spares in use are drawn over the rerouted wires, which end on them.
     styles = [(cell_layer, CELL_COLOUR, CELL_COLOUR, 0, 0), (macro_layer, MACRO_COLOUR, 0, 1, 1),
-              (spare_layer, SPARE_COLOUR, SPARE_COLOUR, 0, 1), (used_layer, USED_COLOUR, USED_COLOUR, 0, 1),
-              (wire_layer, WIRE_COLOUR, WIRE_COLOUR, 0, 0), (text_layer, MACRO_COLOUR, 0, 1, 0)]
+              (spare_layer, SPARE_COLOUR, SPARE_COLOUR, 0, 1), (wire_layer, WIRE_COLOUR, WIRE_COLOUR, 0, 0),
+              (used_layer, USED_COLOUR, USED_COLOUR, 0, 1), (text_layer, MACRO_COLOUR, 0, 1, 0)]
     for layer, frame, fill, pattern, line_width in styles:
         node = klay.LayerPropertiesNode()
         info = layout.get_info(layer)
