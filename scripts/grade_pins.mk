@@ -12,7 +12,7 @@ GRADE_PINS_ORDER           ?= views/g140/$(DESIGN_TOP)_pins.csv
 GRADE_PINS_DIR             ?= build/grade_pins
 GRADE_PINS                  = python3 scripts/grade_pins.py
 
-.PHONY: grade-pins grade-pins-bad
+.PHONY: grade-pins grade-pins-bad picture-paths
 
 grade-pins:
 	@for view in $(GRADE_PINS_LEF) $(GRADE_PINS_ORDER); do \
@@ -57,5 +57,26 @@ grade-pins-bad:
 	  --order $(GRADE_PINS_REFERENCE_ORDER) $(GRADE_PINS_REFERENCE_ORDER) > $(GRADE_PINS_DIR)/bad/absent.log
 	cat $(GRADE_PINS_DIR)/bad/absent.log
 	grep -qF "FAIL missing file: $(GRADE_PINS_DIR)/bad/absent.lef" $(GRADE_PINS_DIR)/bad/absent.log
+
+# WORST SETUP PATHS
+# The worst endpoints of the functional mode at the slow corner, timed on the
+# routed DEF as the final stage times it, drawn from cell to cell over the
+# layout and coloured by slack.
+PATHS_DIR    := $(FLOW_DIR)/picture_paths
+PATHS_COUNT  ?= 100
+PATHS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+picture-paths: $(PATHS_DIR)/paths.png
+
+$(PATHS_DIR)/paths.png: $(FLOW_DIR)/final/final.def $(FLOW_DIR)/final/final_slow.spef $(FUNC_SDC) \
+                        scripts/worst_paths.tcl scripts/picture_paths.py
+	rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	WORST_PATHS_DIR=$(PATHS_DIR) WORST_PATHS_COUNT=$(PATHS_COUNT) $(OPEN_ROAD) -threads $(THREADS) -no_splash -exit \
+	  scripts/worst_paths.tcl > $(PATHS_DIR)/worst_paths.log 2>&1 || { tail -n 5 $(PATHS_DIR)/worst_paths.log; exit 1; }
+	$(call check_pnr_log,$(PATHS_DIR)/worst_paths.log)
+	$(PATHS_PYTHON) scripts/picture_paths.py --def $(FLOW_DIR)/final/final.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --paths $(PATHS_DIR)/paths_func_slow_max.rpt --count $(PATHS_COUNT) --picture $@ --report $(PATHS_DIR)/paths.rpt
+	head -n 11 $(PATHS_DIR)/paths.rpt
+	test -s $@
 
 .DEFAULT_GOAL := $(grade_pins_default_goal)
