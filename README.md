@@ -247,6 +247,8 @@ the routed cells by unit, `make power-split` measures the power of the
 workload and paced runs by class and unit, `make gating-audit` counts the
 clock pulses and SRAM enables that load nothing a later output uses, `make
 clock-tree-report` gives the trees per corner, `make spare-cells` checks the
-spares' reach, `make eco-copy`, `make eco-synth`, `make eco-gds` and `make
+spares' reach, `make picture-paths` draws the 100 worst setup paths over the
+routed layout, `make grade-pins` holds the 140 MHz grade's LEF and pin order
+to those of the 120 MHz grade in `views/`, `make eco-copy`, `make eco-synth`, `make eco-gds` and `make
 eco-paths` build and time ECO 1, and `make eco-release-views` copies the
 text views of the checked ECO build into `views/`.
