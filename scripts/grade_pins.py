@@ -49,6 +49,14 @@ def number(text, path, line):
         raise Unreadable(f"{path}:{line}: {text} is not a number")
 
 
+def canonical(text):
+    # 0 and 0.000 are the same coordinate
+    try:
+        return str(Decimal(text).normalize())
+    except InvalidOperation:
+        return text
+
+
 def shape(fields, layer, path, line):
     if layer is None:
         raise Unreadable(f"{path}:{line}: {fields[0]} before any LAYER")
@@ -96,7 +104,7 @@ def read_lef(path):
             elif keyword == "OBS":
                 section = "OBS"
             elif keyword in MACRO_FIELDS:
-                macro["fields"][keyword] = " ".join(fields[1:])
+                macro["fields"][keyword] = " ".join(canonical(field) for field in fields[1:])
             elif keyword in MACRO_IGNORED:
                 pass
             elif fields == ["END", macro["name"]]:
