@@ -300,6 +300,7 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) eco-model-test
 	$(MAKE) eco-bench
+	$(MAKE) grade-pins-bad
 	$(MAKE) ci-flow
 
 # SIGN-OFF
