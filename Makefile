@@ -73,6 +73,7 @@ include scripts/picture_units.mk
 include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
 include scripts/spare_cells.mk
+include scripts/grade_pins.mk
 include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
@@ -299,6 +300,7 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) eco-model-test
 	$(MAKE) eco-bench
+	$(MAKE) grade-pins-bad
 	$(MAKE) ci-flow
 
 # SIGN-OFF
