@@ -25,7 +25,6 @@ RUNS = {
     "markers": ("+test=markers", False),
     "reset_core": ("+test=reset_core", False),
 }
-PERIOD_NS = "8.333"
 
 # SAMPLED SIGNALS
 # Each is read just before every rising edge of its clock, by hierarchical
@@ -447,7 +446,7 @@ def simulate(args, name, plusargs, files, run_dir):
         if os.path.exists(path):
             os.remove(path)
     command = ["sh", "tools/rtl_sim.sh", log, "parrotlet_hdr_tb", files, "1",
-               *plusargs.split(), f"+period_ns={PERIOD_NS}", f"+gating_trace={trace}"]
+               *plusargs.split(), f"+period_ns={args.period_ns}", f"+gating_trace={trace}"]
     start = time.monotonic()
     try:
         status = subprocess.run(command, timeout=args.time_limit).returncode
@@ -981,6 +980,7 @@ def main():
     parser.add_argument("--bench", default="tb/parrotlet_hdr_tb.sv")
     parser.add_argument("--runs", nargs="+", default=list(RUNS))
     parser.add_argument("--time-limit", type=float, default=120.0)
+    parser.add_argument("--period-ns", required=True, help="the grade's core clock period, as the bench takes it")
     parser.add_argument("--measure", action="store_true", help="report only, no bars")
     args = parser.parse_args()
 
