@@ -74,6 +74,7 @@ include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
 include scripts/spare_cells.mk
 include scripts/grade_pins.mk
+include scripts/grade_area.mk
 include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
@@ -85,7 +86,7 @@ timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start
 # A failed step leaves no result behind, so the next run repeats it.
 .DELETE_ON_ERROR:
 
-.PHONY: all model signoff synth equiv floorplan scan grid global-place spares placed-netlist equiv-placed place timing picture \
+.PHONY: all model signoff grade-signoff synth equiv floorplan scan grid global-place spares placed-netlist equiv-placed place timing picture \
         check-floorplan check-floorplan-bad check-outline-bad check-constraints model-test signoff-bench signoff-early \
         ci ci-flow clean-flow FORCE
 FORCE:
@@ -304,24 +305,43 @@ ci:
 	$(MAKE) ci-flow
 
 # SIGN-OFF
-# The whole sign-off of the routed design, then the project's own checks:
-# the targets that the command does not measure, the scan shift through every
-# chain, the four-state reset check, the clock trees with their power, the
-# skew that the clock crossings tolerate, the scan-enable tree in shift, the
-# register file's gating and read path, the gating of the register bank and
-# its shadows, the clock gate pulses and SRAM enables of the bench runs with
-# the timing of every gate's enable, the
-# power of the workload and sensor-rate runs by class and unit against their
-# targets, the supply at the SoC's crossings with its current density, the
-# hand-off views and the integration trial of the abstract, each with its bad
-# input, and the reach of the spare cells. Then ECO 1 is made on the base and
-# signed off with its own checks (eco-signoff). Every step runs, and the
+# Both grades are signed off side by side, each with its ECO, after the
+# patched copy that both ECOs read is made. Each grade's log is printed when
+# it ends. Then the grades are held to each other: the same pins and pin
+# order in their committed views, and the 140 MHz grade's synthesized cell
+# area within 5 % of the 120 MHz grade's.
+signoff:
+	$(MAKE) eco-copy
+	status=0; \
+	$(MAKE) -j 2 $(GRADES:%=signoff-grade-%) || status=1; \
+	$(MAKE) grade-pins || status=1; \
+	$(MAKE) GRADE=140 grade-area grade-area-bad || status=1; \
+	exit $$status
+
+# A grade's run has a make of its own, one step at a time.
+signoff-grade-%:
+	mkdir -p build
+	$(MAKE) -j 1 GRADE=$* grade-signoff > build/signoff-grade-$*.log 2>&1; status=$$?; \
+	cat build/signoff-grade-$*.log; echo "grade $*: make grade-signoff exited with $$status"; exit $$status
+
+# One grade: the whole sign-off of the routed design, then the project's own
+# checks: the targets that the command does not measure, the scan shift
+# through every chain, the four-state reset check, the clock trees with
+# their power, the skew that the clock crossings tolerate, the scan-enable
+# tree in shift, the register file's gating and read path, the gating of the
+# register bank and its shadows, the clock gate pulses and SRAM enables of
+# the bench runs with the timing of every gate's enable, the power of the
+# workload and sensor-rate runs by class and unit against their targets, the
+# supply at the SoC's crossings with its current density, the hand-off views
+# and the integration trial of the abstract, each with its bad input, the
+# reach of the spare cells and the pictures. Then ECO 1 is made on the base
+# and signed off with its own checks (eco-signoff). Every step runs, and the
 # target fails if any of them does.
 SIGNOFF_DIR ?= $(GRADE_BUILD)/signoff
 # --record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
+grade-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
 	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def \
@@ -340,7 +360,7 @@ signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
 	$(MAKE) integration-trial integration-trial-bad || status=1; \
-	$(MAKE) picture-routed picture-units picture-spares || status=1; \
+	$(MAKE) picture-routed picture-units picture-spares picture-paths || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

@@ -3,12 +3,13 @@
 release_default_goal := $(.DEFAULT_GOAL)
 
 # RELEASE VIEWS
-# The text views of the hand-off are committed in views/ with each release,
+# The text views of the hand-off are committed with each release, in views/
+# for the 120 MHz grade and in views/g140/ for the 140 MHz grade,
 # each under a generated line in place of the layout tool's stamp. The GDS
 # holds the kit's SRAM layouts, and the project commits no netlist or
 # parasitics, so those stay out. The manifest gives the size and SHA-256 of
 # every hand-off view.
-RELEASE_VIEWS_DIR := views
+RELEASE_VIEWS_DIR := $(GRADE_VIEWS)
 RELEASE_BUILT_DIR := $(FLOW_DIR)/release_views
 RELEASE_EXTRA     ?=
 RELEASE_TEXT      := $(DESIGN_TOP).lef $(DESIGN_TOP)_pins.csv $(HANDOFF_MODES:%=$(DESIGN_TOP)_%.sdc) \
