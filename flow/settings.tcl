@@ -124,6 +124,12 @@ set clock_skew_limit   0.30          ;# register arrivals within one clock, ns
 set clock_names        {clk_core clk_axil}
 set macro_clock_pin    A_CLK
 set macro_clock_lead   1.0           ;# SRAM clock ahead of its own leaf, ns at the slow corner
+# At 140 MHz the SRAM read paths bind (6.8 ns from clock to DOUT at slow),
+# while their input paths keep 0.9 ns, so that grade's SRAMs take their
+# clock straight from the clock pin's net.
+if {$::env(GRADE) == 140} {
+  set macro_clock_lead 1.3
+}
 set tree_balance_limit 0.08          ;# between the mean register arrivals of the two clocks, ns
 
 # timing repair
