@@ -303,6 +303,8 @@ ci:
 	$(MAKE) eco-bench
 	$(MAKE) grade-pins-bad
 	$(MAKE) ci-flow
+	$(MAKE) GRADE=140 signoff-bench
+	$(MAKE) GRADE=140 ci-flow
 
 # SIGN-OFF
 # Both grades are signed off side by side, each with its ECO, after the
