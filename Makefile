@@ -73,6 +73,7 @@ include scripts/picture_units.mk
 include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
 include scripts/spare_cells.mk
+include scripts/grade_budget.mk
 include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
