@@ -75,6 +75,7 @@ include scripts/picture_macro_supply.mk
 include scripts/spare_cells.mk
 include scripts/grade_pins.mk
 include scripts/grade_area.mk
+include scripts/grade_budget.mk
 include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
