@@ -93,6 +93,18 @@ set spare_tie_fanout    8      ;# the kit's Liberty fanout limit
 set spare_cluster_width 24.0   ;# um, about five rows of cells
 set spare_cluster_rows  5
 
+# The 140 MHz grade keeps its clusters off the cells of its tightest paths.
+set spare_clear_paths    [expr {$::env(GRADE) == 140}]
+set spare_path_slack     0.5    ;# setup slack at global placement, ns
+set spare_path_clearance 6.0    ;# kept free of tight cells around a cluster's rows, um
+set spare_shift_limit    20.0   ;# farthest a cluster moves off them, um (Manhattan)
+
+# ECO 1 takes five XOR2 and XNOR2 a lane around the window-sum registers.
+# On the 140 MHz grade the clusters nearest them hold one more of each.
+set spare_extra_registers {u_level_memory.window_sum_r8 u_shadows.frame_ghost_threshold u_level_memory.ghost_r9}
+set spare_extra_cells     {sg13g2_xor2_1 2 sg13g2_xnor2_1 2}
+set spare_extra_clusters  [expr {$::env(GRADE) == 140 ? 4 : 0}]
+
 # ROUTING LAYERS
 # Metal1 carries the rails and the cell pins, so signal routing starts on Metal2.
 set signal_layers {Metal2 Metal5}

@@ -156,7 +156,87 @@ proc legal_place {x y} {
   if {$y != $start_y} {
     incr ::moved
   }
-  list $x [expr {max($y, $::core_bottom)}]
+  set y [expr {max($y, $::core_bottom)}]
+  if {$::spare_clear_paths} {
+    return [clear_place $x $y]
+  }
+  list $x $y
+}
+
+# TIGHT PATHS
+# A cluster dropped among the cells of a tight path pushes them apart in
+# legalization and takes the room that timing repair later needs beside
+# them. With the setting on, every cell of a path below the slack bound at
+# global placement is marked, and a cluster whose rows would cover one moves
+# to the nearest clear place within the shift limit. The coverage below
+# works from the moved places, so the reach still holds.
+set cleared 0
+if {$spare_clear_paths} {
+  estimate_parasitics -placement
+  set tight [dict create]
+  set tight_count 0
+  set tight_ends 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                 -slack_max $spare_path_slack] {
+    incr tight_ends
+    foreach pin [[$end path] pins] {
+      set inst [$pin instance]
+      if {$inst eq "NULL"} continue
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} continue
+      lassign [box_of $db_inst] x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2.0}]
+      set y [expr {($y0 + $y1) / 2.0}]
+      dict lappend tight [list [expr {int($x / 10.0)}] [expr {int($y / 10.0)}]] [list $x $y]
+      incr tight_count
+    }
+  }
+  puts "spare cells: $tight_ends endpoints below $spare_path_slack ns, $tight_count cells on their paths"
+}
+
+proc covers_tight {x y} {
+  set x0 [expr {$x - $::spare_cluster_width / 2.0 - $::spare_path_clearance}]
+  set x1 [expr {$x + $::spare_cluster_width / 2.0 + $::spare_path_clearance}]
+  set y0 [expr {$y - $::spare_path_clearance}]
+  set y1 [expr {$y + $::cluster_height + $::spare_path_clearance}]
+  for {set column [expr {int($x0 / 10.0)}]} {$column <= int($x1 / 10.0)} {incr column} {
+    for {set row [expr {int($y0 / 10.0)}]} {$row <= int($y1 / 10.0)} {incr row} {
+      if {![dict exists $::tight [list $column $row]]} continue
+      foreach point [dict get $::tight [list $column $row]] {
+        if {[inside {*}$point [list $x0 $y0 $x1 $y1]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc clear_place {x y} {
+  if {![covers_tight $x $y]} {
+    return [list $x $y]
+  }
+  set step_x [expr {$::spare_cluster_width / 4.0}]
+  set candidates {}
+  for {set i -8} {$i <= 8} {incr i} {
+    for {set j -8} {$j <= 8} {incr j} {
+      set dx [expr {$i * $step_x}]
+      set dy [expr {$j * $::row_height}]
+      set shift [expr {abs($dx) + abs($dy)}]
+      if {$shift > $::spare_shift_limit} continue
+      lappend candidates [list $shift [expr {$x + $dx}] [expr {$y + $dy}]]
+    }
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate shift new_x new_y
+    if {$new_x - $::spare_cluster_width / 2.0 < $::core_left || $new_x + $::spare_cluster_width / 2.0 > $::core_right} continue
+    if {$new_y < $::core_bottom || $new_y + $::cluster_height > $::core_top} continue
+    if {[kept_out $new_x $new_y] || [kept_out $new_x [expr {$new_y + $::cluster_height}]]} continue
+    if {[covers_tight $new_x $new_y]} continue
+    incr ::cleared
+    return [list $new_x $new_y]
+  }
+  return [list $x $y]
 }
 
 set places {}
@@ -232,6 +312,39 @@ set legal_places $places
 # Each cluster is laid out in a few rows at its place, and detailed
 # placement legalizes it. Every input is tied low, outputs stay open, and the
 # flop is held in reset with its clock low, outside the scan chains.
+#
+# The clusters nearest the registers that a planned change works on get
+# the extra cells that the change will take there, so that the reach holds
+# after it too.
+set extra_indexes {}
+if {$spare_extra_clusters > 0} {
+  set anchor_points {}
+  foreach inst [$block getInsts] {
+    set name [lindex [split [string map {\\ ""} [$inst getName]] $] 0]
+    foreach register $spare_extra_registers {
+      if {[string first $register $name] == 0} {
+        lassign [box_of $inst] x0 y0 x1 y1
+        lappend anchor_points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+        break
+      }
+    }
+  }
+  if {![llength $anchor_points]} {
+    error "spare cells: no register matches $spare_extra_registers"
+  }
+  set anchor [centroid $anchor_points]
+  set by_distance {}
+  set index 0
+  foreach place $legal_places {
+    lappend by_distance [list $index [distance_to $anchor $place]]
+    incr index
+  }
+  foreach entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_extra_clusters - 1}]] {
+    lappend extra_indexes [lindex $entry 0]
+  }
+  puts "spare cells: [llength $anchor_points] registers around [format {%.1f %.1f} {*}$anchor], extra cells in [llength $extra_indexes] clusters"
+}
+
 set low_net_count 0
 set cluster_index 0
 set placed_cells [dict create]
@@ -247,7 +360,14 @@ foreach place $legal_places {
   set row 0
   set row_x [expr {$x - $spare_cluster_width / 2.0}]
   set cell_x $row_x
-  foreach {master_name count} $spare_cluster {
+  set mix $spare_cluster
+  if {$cluster_index in $extra_indexes} {
+    foreach {master_name count} $spare_extra_cells {
+      set at [lsearch -exact $mix $master_name]
+      lset mix $at+1 [expr {[lindex $mix $at+1] + $count}]
+    }
+  }
+  foreach {master_name count} $mix {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
       error "spare cells: no master $master_name"
@@ -315,6 +435,12 @@ puts $report ""
 puts $report [format "clusters            %6d" $cluster_index]
 puts $report [format "added for coverage  %6d" $added]
 puts $report [format "moved out of keep-outs %3d" $moved]
+if {$spare_clear_paths} {
+  puts $report [format "moved off tight paths %4d" $cleared]
+}
+if {$spare_extra_clusters > 0} {
+  puts $report [format "with extra cells    %6d" [llength $extra_indexes]]
+}
 puts $report [format "spare cells         %6d" $spare_count]
 puts $report [format "logic cells         %6d (%d in channels)" $logic_count $channel_count]
 puts $report [format "share of logic      %8.2f %%" [expr {100.0 * $spare_count / $logic_count}]]
