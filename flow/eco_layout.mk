@@ -81,7 +81,7 @@ eco-signoff: eco-synth eco-gds $(HANDOFF_WORK_DIR)/views.done
 	$(ECO_MAKE) $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
 	signoff run $(GRADE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(MAKE) eco-paths || status=1; \
-	$(ECO_MAKE) spare-cells-left || status=1; \
+	$(ECO_MAKE) spare-cells-left $(if $(SPARE_LEFT_JUDGED),spare-cells-left-bad) || status=1; \
 	$(ECO_MAKE) power-split || status=1; \
 	$(ECO_MAKE) ir-crossings current-density || status=1; \
 	$(ECO_MAKE) handoff model-port-slack integration-trial || status=1; \
