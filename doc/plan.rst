@@ -1224,6 +1224,61 @@ from a logic cell to the nearest free spare of that type, and fails beyond
 135 um. ``make spare-cells-bad`` removes the cluster nearest the middle of the
 level memory's pin edge and must fail. CI runs both on the placed design.
 
+The 140 MHz grade
+~~~~~~~~~~~~~~~~~
+
+The 140 MHz grade keeps the reach, the mix and the spacing above, and the
+settings of its spare stage turn on two changes that leave the 120 MHz grade
+as released (its placed DEF rebuilds byte for byte).
+
+With the clusters in, the 120 MHz grade lost 0.25 ns of setup at the slow
+corner. On the 140 MHz grade we placed the same global placement with and
+without clusters. The clusters stand at the centroids of the logic in each
+bin, which puts them among the cells of the tightest lane paths (the nearest
+cluster 2 to 5 um from cells of each worst path). Legalization barely moves
+those cells, and the placed paths lose a few ps. The loss shows after the tree
+and timing repair, where the clusters hold room that repair needs beside these
+paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 140 MHz grade, slow corner
+     - no clusters
+     - clusters at the centroids
+     - clusters clear of tight paths
+   * - placed, worst 20 endpoints against no clusters
+     - 0
+     - -7.4 ps
+     - -4.2 ps
+   * - setup after repair
+     - +0.424 ns
+     - +0.372 ns
+     - +0.416 ns
+   * - routed setup, paths from registers
+     - +0.618 ns
+     - +0.571 ns
+     - +0.727 ns
+
+The stage therefore times the design at global placement and marks every
+cell of a path below 0.5 ns of setup slack. A cluster whose rows, widened by
+6 um, would cover such a cell moves to the nearest clear place within 20 um
+(20 of 141 clusters). Coverage for the reach is worked out from the moved
+places.
+
+ECO 1 takes six XNOR2 and four XOR2 around the window-sum registers. Each
+cluster holding one of each, the ECO empties the clusters there and leaves
+the nearest free XNOR2 up to 269 um from logic near the level memory. On the
+140 MHz grade the four clusters nearest the window-sum, ghost-threshold and
+ghost-flag registers hold two more XOR2 and two more XNOR2 each (16 cells).
+``make spare-cells-eco-placed`` makes ECO 1's picks on the placed design by
+the ECO's own rule and judges the reach that is left. Every type then stays
+within 135 um (XNOR2 113 um, XOR2 112 um). ``make spare-cells-left`` judges
+the same reach on the 140 MHz grade's ECO database and fails beyond 135 um,
+and ``make spare-cells-left-bad`` marks the spares of the cluster beside the
+level memory's pin edge as used and must fail. On the 120 MHz grade
+``spare-cells-left`` only reports, since that grade stays as released.
+
 Spare pins
 ~~~~~~~~~~
 
