@@ -1264,7 +1264,10 @@ The stage therefore times the design at global placement and marks every
 cell of a path below 0.5 ns of setup slack. A cluster whose rows, widened by
 6 um, would cover such a cell moves to the nearest clear place within 20 um
 (20 of 141 clusters). Coverage for the reach is worked out from the moved
-places.
+places. With the extra XOR2 and XNOR2 below as well, the routed run gave
++0.841 ns on paths from registers and +0.645 ns in all (SRAM reads
+included). Runs that differ by a few cells thus differ by more than 0.1 ns
+after repair, and the loss that the clusters cause is of that order.
 
 ECO 1 takes six XNOR2 and four XOR2 around the window-sum registers. Each
 cluster holding one of each, the ECO empties the clusters there and leaves
