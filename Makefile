@@ -44,7 +44,6 @@ KEY_DIR           := $(FLOW_DIR)/keys
 SIGNOFF_EARLY_DIR := $(FLOW_DIR)/signoff-early
 SIGNOFF_BENCH_DIR := $(GRADE_BUILD)/signoff-bench
 
-SYNTH_SDC      := $(FUNC_SDC)
 EQUIV_BUDGET_S ?= 1200
 
 # The placed netlist is compared in the functional mode. Its scan outputs are
@@ -54,7 +53,7 @@ SCAN_HELD_PORTS   := scan_en=0 test_mode=0
 SCAN_OUTPUT_PORTS := scan_out
 
 export DESIGN_TOP FLOW_DIR THREADS RTL_FILES TECH_LEF CELL_LEFS SLOW_LIBERTY PLATFORM_DIR
-export SYNTH_DIR SYNTH_SDC EQUIV_BUDGET_S
+export SYNTH_DIR EQUIV_BUDGET_S
 
 include tools/tools.mk
 include flow/scan.mk

@@ -39,12 +39,24 @@ $(error GRADE is one of $(GRADES))
 endif
 
 FUNC_SDC        := $(GRADE_BUILD)/constraints/parrotlet_hdr_func.sdc
+
+# Synthesis maps every path of a grade for one cycle, without the grade's
+# appended exceptions: with the 140 MHz grade's shadow exceptions in, it drew
+# the lanes' squarer (r4_square) 0.87 ns slower at placement, a path that no
+# exception touches.
+SYNTH_SDC := $(if $(GRADE_SDC_APPEND),$(GRADE_BUILD)/constraints/parrotlet_hdr_func_one_cycle.sdc,$(FUNC_SDC))
 GRADE_PERIOD_NS  = $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
-export GRADE FUNC_SDC
+export GRADE FUNC_SDC SYNTH_SDC
 
 $(FUNC_SDC): constraints/parrotlet_hdr_func.sdc.in $(GRADE_LIMITS) $(GRADE_SDC_APPEND) scripts/grade.py
 	mkdir -p $(@D)
 	python3 scripts/grade.py sdc --limits $(GRADE_LIMITS) --template $< $(addprefix --append ,$(GRADE_SDC_APPEND)) --out $@
+
+ifneq ($(SYNTH_SDC),$(FUNC_SDC))
+$(SYNTH_SDC): constraints/parrotlet_hdr_func.sdc.in $(GRADE_LIMITS) scripts/grade.py
+	mkdir -p $(@D)
+	python3 scripts/grade.py sdc --limits $(GRADE_LIMITS) --template $< --out $@
+endif
 
 ifneq ($(GRADE_DESIGN),design.json)
 $(GRADE_DESIGN): design.json $(GRADE_LIMITS) scripts/grade.py
@@ -53,7 +65,7 @@ $(GRADE_DESIGN): design.json $(GRADE_LIMITS) scripts/grade.py
 endif
 
 # Every stage key reads the grade's constraints, so they are written first.
-FORCE: $(FUNC_SDC) $(GRADE_DESIGN)
+FORCE: $(FUNC_SDC) $(SYNTH_SDC) $(GRADE_DESIGN)
 
 .PHONY: grade-files
-grade-files: $(FUNC_SDC) $(GRADE_DESIGN)
+grade-files: $(FUNC_SDC) $(SYNTH_SDC) $(GRADE_DESIGN)
