@@ -359,7 +359,7 @@ grade-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) register-gating register-gating-bad || status=1; \
 	$(MAKE) spare-cells spare-cells-bad || status=1; \
 	$(MAKE) gating-audit gating-audit-bad gate-enable-slack gate-enable-slack-bad || status=1; \
-	$(MAKE) power-split power-split-bad || status=1; \
+	$(MAKE) power-split power-split-bad power-sensor-rate power-sensor-rate-bad || status=1; \
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
 	$(MAKE) integration-trial integration-trial-bad || status=1; \

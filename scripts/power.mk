@@ -64,4 +64,25 @@ power-split-bad: $(POWER_TABLE_BAD_SRC) $(ROUTED_DEF)
 	cat $(POWER_SPLIT_BAD_DIR)/target.rpt
 	grep -q '^POWER SPLIT FAIL: .* mW exceeds the target of 10.000 mW' $(POWER_SPLIT_BAD_DIR)/target.rpt
 
+# POWER AT SENSOR RATE
+# The paced run sends 1,000 pairs in every 1,613 cycles, the sensor's rate at
+# 120 MHz and faster than the sensor at 140 MHz. Its per-pixel part (stage
+# flops, SRAMs, datapath logic) is scaled to 149 Mpixel/s, and its per-cycle
+# part (clock buffers and gates, frame control, register bank) kept.
+POWER_SENSOR_RATE = python3 scripts/sensor_rate.py --period-ns $(GRADE_PERIOD_NS)
+
+.PHONY: power-sensor-rate power-sensor-rate-bad
+
+power-sensor-rate: $(POWER_SPLIT_DIR)/paced.rpt $(FUNC_SDC)
+	$(POWER_SENSOR_RATE) --split $(POWER_SPLIT_DIR)/paced.tsv > $(POWER_SPLIT_DIR)/sensor_rate.rpt; \
+	status=$$?; cat $(POWER_SPLIT_DIR)/sensor_rate.rpt; exit $$status
+
+# The estimate must fail on a split that has lost its total.
+power-sensor-rate-bad: $(POWER_SPLIT_DIR)/paced.rpt $(FUNC_SDC)
+	mkdir -p $(POWER_SPLIT_BAD_DIR)
+	sed '/^total\t/d' $(POWER_SPLIT_DIR)/paced.tsv > $(POWER_SPLIT_BAD_DIR)/paced_no_total.tsv
+	! $(POWER_SENSOR_RATE) --split $(POWER_SPLIT_BAD_DIR)/paced_no_total.tsv > $(POWER_SPLIT_BAD_DIR)/sensor_rate.rpt
+	cat $(POWER_SPLIT_BAD_DIR)/sensor_rate.rpt
+	grep -q '^sensor-rate: FAIL .*: no total row' $(POWER_SPLIT_BAD_DIR)/sensor_rate.rpt
+
 .DEFAULT_GOAL := $(power_default_goal)
