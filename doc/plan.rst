@@ -1360,6 +1360,276 @@ counts a cell that had no connection at all as added once a change connects
 it (``cells_added`` read 1 in a trial that used one), so a constant is built
 from gates instead.
 
+Speed grade 140 MHz
+-------------------
+
+The 140 MHz grade is the same block with the core clock at 7.142 ns and the
+bus clock at 14.284 ns. Two lanes then take 280 Mpixel/s. At sensor rate
+(74.5 Mpairs/s within a line) a pair arrives every 1.88 cycles, so at most
+one idle cycle falls between the pairs of a line and the latency budget above
+still ends at cycle 15, or 16 after a one-cycle gap.
+
+What stays:
+
+* the frozen RTL, the outline, every pin and the pin order
+* the macros and their places, the power grid and the floorplan check at
+  52% +- 1 point of starting utilization
+* eight scan chains stitched by place, shift at 25 MHz
+* the spare plan (reach, mix, spacing) and ECO 1 with its script
+
+What changes is the implementation from synthesis on: the constraints,
+synthesized at the grade's clocks, placement, the clock tree, repair and
+routing, and the settings that the grade turns on (the SRAM clock lead, the
+spare stage's keep-clear and extra XOR2/XNOR2, and the shadow exceptions
+below). Both grades are written from one constraint source, whose clocks and
+uncertainties come from each grade's limits, so the 120 MHz constraints
+rebuild byte for byte.
+
+Timing budget
+~~~~~~~~~~~~~
+
+We timed the routed layout of release 1.3 against the 140 MHz constraints at
+the slow corner (``make grade-budget`` on that layout). The script gives the
+sign-off's +0.840 ns within 0.03 ps when it reads the 120 MHz constraints
+(``make grade-budget-reference``). At 7.142 ns the layout misses by 0.316 ns
+(78 endpoints), and 409 endpoints lie below the kept margin of +0.417 ns.
+Every one of them is a core-clock path. Ports, core-to-bus crossings,
+clock-gate enables and SRAM outputs keep at least +0.86 ns.
+
+.. list-table:: Endpoints below +0.417 ns at 7.142 ns on the 1.3 layout, slow corner
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - worst slack
+     - clock / cell / wire (ns)
+     - cause
+     - planned fix
+   * - shadow starts
+     - 46
+     - -0.316
+     - -0.070 / 6.800 / 0.035
+     - the gain operand through the whole c*G product (37 cells)
+     - a two-cycle exception with its proof
+   * - noise table read
+     - 52
+     - -0.192
+     - -0.148 / 6.600 / 0.027
+     - table entry through slope*c, the sum and the P >= R test
+     - synthesis at the grade's clocks
+   * - divider stages
+     - 233
+     - -0.141
+     - -0.085 / 6.634 / 0.028
+     - two quotient bits per stage
+     - synthesis at the grade's clocks
+   * - innovation test
+     - 18
+     - -0.097
+     - -0.140 / 6.504 / 0.038
+     - S fans out to three threshold products (9 buffers)
+     - synthesis and repair at the grade's clocks
+   * - K*d and K*P products
+     - 27
+     - -0.082
+     - -0.064 / 6.595 / 0.019
+     - last divider stage into the partial products
+     - synthesis at the grade's clocks
+   * - reset release
+     - 16
+     - -0.060
+     - -0.117 / 6.512 / 0.116
+     - a 2.1 mm buffered reset net to the output slice
+     - placement and repair at the grade's clocks
+   * - c*G multiply
+     - 5
+     - +0.008
+     - -0.041 / 6.505 / 0.027
+     - one 12 x 13 product
+     - synthesis at the grade's clocks
+   * - S and first quotient bit
+     - 2
+     - +0.081
+     - -0.056 / 6.428 / 0.020
+     - logic depth
+     - synthesis at the grade's clocks
+   * - frame control
+     - 6
+     - +0.117
+     - 0.000 / 6.372 / 0.087
+     - ``pair[6]`` drives a wide fanout
+     - repair
+   * - SRAM captures
+     - 4
+     - +0.118
+     - -1.077 / 5.074 / 0.101
+     - the SRAM clock's lead on the enable side
+     - the lead set per grade
+
+The clock column is capture minus launch latency with the reconvergence
+credit, so a negative figure costs slack. Cell delay includes clock-to-Q.
+Each path also carries 0.32 to 0.35 ns of setup time and the 0.215 ns
+uncertainty. Wire delay is under 0.04 ns on every class but the reset, and
+the ends of each worst path lie within 460 um, so the deficit is logic depth
+mapped for 8.333 ns. We synthesize at the grade's own clocks first.
+
+With the shadow starts left out, 389 endpoints remain and the worst is the
+table read at -0.192 ns. The c*G multiply and the innovation test then keep
+13 and 36 endpoints below the margin, with the same worst paths, which start
+at ``r1_corrected`` and ``r3_innovation_variance``.
+
+Kept margin
+~~~~~~~~~~~
+
+Every path keeps +0.417 ns at the slow corner in the functional mode, the
+same in ns as at 120 MHz, for later metal changes. A spare gate's delay and
+a detour's wire do not scale with the period, so the reach of 135 um and the
+cluster spacing carry over (Spare cells, Reach). A margin of 5% of the new
+period (0.357 ns) would cut the reach to (0.357 - 0.15) / 2.0 ps/um, about
+103 um, and roughly double the clusters placed for reach.
+
+Area
+~~~~
+
+The netlist synthesized at 7.142 ns, scan flops at their twins' area, may
+have at most 5% more cell area than the 120 MHz grade's, which keeps the
+starting utilization within the floorplan stage's 52% +- 1 point. ``make
+GRADE=140 grade-area`` compares the two grades' floorplan reports.
+
+.. list-table:: Synthesized cell area with scan, by attempt (trials of run 013)
+   :header-rows: 1
+
+   * - netlist
+     - cell area
+     - against 120 MHz
+     - starting utilization
+   * - 120 MHz grade (release 1.3)
+     - 572,817 um2
+     -
+     - 51.75%
+   * - 140 MHz, grade's clocks
+     - 577,420 um2
+     - +0.80%
+     - 51.90%
+   * - 140 MHz, with the shadow exceptions
+     - 577,565 um2
+     - +0.83%
+     - 51.90%
+
+Quasi-static paths
+~~~~~~~~~~~~~~~~~~
+
+The shadows load only on the edge that takes the first pair of a frame, and
+frame control takes that pair only from IDLE, after DRAIN has seen every
+valid bit clear (Frames and lines). On that edge only the first front stage
+turns valid. A stage's clock opens only for a valid pixel on an advancing
+edge, so front stage k first loads k + 1 edges after the shadows, and back
+stage k loads W + 2 + k edges after them, since the back half starts with
+the second pair of row 2.
+
+.. list-table:: Edges from a shadow load to the first consumer load
+   :header-rows: 1
+
+   * - shadow
+     - consumers
+     - N
+     - exception
+   * - ``last_pair``, ``last_row``
+     - frame control's counters and state, every advancing edge
+     - 1
+     - none possible
+   * - ``frame_gain``
+     - front and back R2 ``r2_scaled``
+     - 2 (front), W + 3 (back)
+     - two cycles
+   * - ``frame_thresholds``
+     - front R4 ``r4_bound``
+     - 4
+     - two cycles
+   * - ``frame_black_levels``
+     - front and back R1
+     - 1 (front), W + 2 (back)
+     - none; back R1 keeps +1.3 ns
+   * - ``frame_ghost_threshold``
+     - ``ghost_r9``
+     - W + 10
+     - none; keeps +4.2 ns
+
+The 140 MHz grade gives the gain paths into front and back R2 and the
+threshold paths into front R4 two core cycles (setup 2, hold 1). Two cycles
+are all the grade needs, and they hold whatever the frame width. The
+120 MHz grade takes none, so its constraints stay as released. ``make
+shadow-hold`` runs a bench of nine frames (back-to-back starts, gaps, stalls,
+an aborted frame and a reset mid-frame) and asserts at every pulse of the
+shadows' gate that no register behind an exception loads on the next edge.
+``make shadow-hold-bad`` loads the shadows with a pair in flight, and lets
+lane 0's back R2 load on the edge after a frame start. Both must fail and
+name the broken exception. CI runs both.
+
+Constraints at 7.142 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We read every exception, crossing and window of the 120 MHz constraints
+against the new periods:
+
+* The bus clock stays the core clock divided by two, so every crossing keeps
+  the relation of one core period, now 7.142 ns, and the port budgets keep
+  their values in ns.
+* Each reset pin's wire is bounded to one core period, which follows the
+  grade's period. The reset pins keep no hold check, because each enters a
+  two-flop synchronizer whatever the period, and the sign-off's reset
+  crossings hold as before.
+* The 100 ps window between the clock pins is added to the inter-clock
+  uncertainty as before. ``make GRADE=140 clock-window`` measures the skew
+  that the crossings tolerate on the grade's layout.
+* The table read, the clock-gate enables and the scan enable are timed on
+  the grade's layout by ``make table-read-timing``, ``make
+  gate-enable-slack`` and ``make scan-enable-timing``. Shift is the same
+  25 MHz mode in both grades.
+* The shadow exceptions below are the grade's own, with their proof.
+
+ reaches the flops at 1.949 ns mean with
+0.230 ns of skew at slow, and at 0.783 ns with 0.090 ns at fast. The bus
+tree reaches them at 2.113 and 0.916 ns, with 0.076 and 0.032 ns of skew.
+At slow the 5% derate costs about 0.10 ns on a core path after the
+reconvergence credit, and about 0.21 ns on a crossing, where the two trees
+share no path. Both stay within the uncertainty and margin above.
+
+The 140 MHz grade keeps the tree of the 120 MHz grade (leaf plan, skew
+limit, balance between the two clocks) but moves the SRAM clocks. At
+7.142 ns the SRAM read paths bind: 6.8 ns from clock to DOUT at slow leaves
++0.435 ns with the SRAMs clocked 0.76 ns ahead of their capture flops, while
+the SRAMs' inputs keep +0.90 ns. The grade's SRAMs therefore take their
+clock straight from the clock pin's net (a lead of 1.3 ns asked), which
+lends the read paths 0.15 ns from the input side.
+
+Attempts
+~~~~~~~~
+
+.. list-table:: Setup at slow, functional mode, 140 MHz (flow's final timing; trials of run 013)
+   :header-rows: 1
+
+   * - attempt
+     - setup
+     - hold (fast)
+     - worst path
+   * - synthesis at the grade's clocks, 120 MHz flow settings
+     - +0.435 ns
+     - +0.069 ns
+     - SRAM read into ``dout_q``
+   * - and the SRAMs clocked from the clock pin's net
+     - +0.583 ns
+     - +0.061 ns
+     - SRAM read, lane logic within 11 ps
+   * - and the shadow exceptions
+     - +0.621 ns
+     - 
+     - table read into ``r3_remainder``
+   * - and the spare stage's keep-clear and extra XOR2/XNOR2
+     - XXX
+     - XXX
+     - XXX
+
 Size
 ----
 
