@@ -99,11 +99,33 @@ set spare_path_slack     0.5    ;# setup slack at global placement, ns
 set spare_path_clearance 6.0    ;# kept free of tight cells around a cluster's rows, um
 set spare_shift_limit    20.0   ;# farthest a cluster moves off them, um (Manhattan)
 
-# ECO 1 takes five XOR2 and XNOR2 a lane around the window-sum registers.
-# On the 140 MHz grade the clusters nearest them hold one more of each.
-set spare_extra_registers {u_level_memory.window_sum_r8 u_shadows.frame_ghost_threshold u_level_memory.ghost_r9}
-set spare_extra_cells     {sg13g2_xor2_1 2 sg13g2_xnor2_1 2}
-set spare_extra_clusters  [expr {$::env(GRADE) == 140 ? 4 : 0}]
+# The 140 MHz grade also covers every place where a later stage may put a
+# cell, sampled on a grid over the rows outside the macros and their halos.
+set spare_cover_rows    [expr {$::env(GRADE) == 140}]
+set spare_sample_pitch  10.0   ;# um
+
+# ECO 1's gates, each taken nearest the centre of its registers. On the
+# 140 MHz grade every cluster that may serve a gate holds one more of its
+# type, so that each cluster keeps its own mix after the ECO. The reset bit
+# of the bank takes a NOR2 and an inverter or an inverter and a NAND2, by the
+# sense of the bus reset gate, so all three are held for it.
+set spare_reserve_eco    [expr {$::env(GRADE) == 140}]
+set spare_reserve_margin 60.0   ;# beyond the nearest cluster, twice the spread, um
+set spare_eco_gates {
+  sg13g2_xnor2_1 {u_level_memory.window_sum_r8[0][0] u_shadows.frame_ghost_threshold[0] u_level_memory.ghost_r9[0]}
+  sg13g2_xnor2_1 {u_level_memory.window_sum_r8[0][1] u_shadows.frame_ghost_threshold[1] u_level_memory.ghost_r9[0]}
+  sg13g2_xnor2_1 {u_level_memory.window_sum_r8[0][2] u_shadows.frame_ghost_threshold[2] u_level_memory.ghost_r9[0]}
+  sg13g2_xor2_1  {u_level_memory.window_sum_r8[0][3] u_shadows.frame_ghost_threshold[3] u_level_memory.ghost_r9[0]}
+  sg13g2_xor2_1  {u_level_memory.window_sum_r8[0][4] u_shadows.frame_ghost_threshold[4] u_level_memory.ghost_r9[0]}
+  sg13g2_xnor2_1 {u_level_memory.window_sum_r8[1][0] u_shadows.frame_ghost_threshold[0] u_level_memory.ghost_r9[1]}
+  sg13g2_xnor2_1 {u_level_memory.window_sum_r8[1][1] u_shadows.frame_ghost_threshold[1] u_level_memory.ghost_r9[1]}
+  sg13g2_xnor2_1 {u_level_memory.window_sum_r8[1][2] u_shadows.frame_ghost_threshold[2] u_level_memory.ghost_r9[1]}
+  sg13g2_xor2_1  {u_level_memory.window_sum_r8[1][3] u_shadows.frame_ghost_threshold[3] u_level_memory.ghost_r9[1]}
+  sg13g2_xor2_1  {u_level_memory.window_sum_r8[1][4] u_shadows.frame_ghost_threshold[4] u_level_memory.ghost_r9[1]}
+  {sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_o21ai_1} u_level_memory.ghost_r9[0]
+  {sg13g2_nand3_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_o21ai_1} u_level_memory.ghost_r9[1]
+  {sg13g2_nor2_1 sg13g2_inv_1 sg13g2_nand2_1} u_regbank.ghost_threshold[0]
+}
 
 # ROUTING LAYERS
 # Metal1 carries the rails and the cell pins, so signal routing starts on Metal2.

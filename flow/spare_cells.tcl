@@ -51,6 +51,7 @@ foreach {part wrappers} $line_pairs {
   lassign [box_of [macro_of [lindex $wrappers 1]]] east_x0 east_y0 east_x1 east_y1
   lappend channels [list $west_x1 [expr {$west_y0 - $mouth_depth}] $east_x0 $core_top]
 }
+set line_channels $channels
 lassign [box_of [macro_of $level_wrapper]] level_x0 level_y0 level_x1 level_y1
 lappend channels [list [expr {$level_x0 - $macro_halo}] [expr {$level_y0 - $macro_halo - $mouth_depth}] \
                        [expr {$level_x1 + $macro_halo}] $core_top]
@@ -306,47 +307,211 @@ while {[llength $uncovered]} {
   }
   set uncovered $left
 }
+
+# ROWS
+# Timing repair and the tree put cells where the logic of global placement
+# left gaps, so every place in the rows counts as well. The samples take in
+# the edges of every macro halo and channel. A sample in a line channel
+# counts at the mouth like the logic there, and one in the band under the
+# level memory counts where it is, although no cluster may stand there.
+proc fits {x y} {
+  expr {$x - $::spare_cluster_width / 2.0 >= $::core_left && $x + $::spare_cluster_width / 2.0 <= $::core_right
+        && $y >= $::core_bottom && $y + $::cluster_height <= $::core_top
+        && ![kept_out $x $y] && ![kept_out $x [expr {$y + $::cluster_height}]]}
+}
+
+proc bin_of {x y} {
+  list [expr {int(($x - $::core_left) / $::spare_pitch)}] [expr {int(($y - $::core_bottom) / $::spare_pitch)}]
+}
+
+set row_added 0
+if {$spare_cover_rows} {
+  set edges_x [list $core_left $core_right]
+  set edges_y [list $core_bottom $core_top]
+  foreach box [concat $macro_boxes $line_channels] {
+    lassign $box x0 y0 x1 y1
+    lappend edges_x $x0 $x1
+    lappend edges_y $y0 $y1
+  }
+  set samples_x {}
+  for {set x $core_left} {$x < $core_right} {set x [expr {$x + $spare_sample_pitch}]} {
+    lappend samples_x $x
+  }
+  set samples_y {}
+  for {set y $core_bottom} {$y < $core_top} {set y [expr {$y + $spare_sample_pitch}]} {
+    lappend samples_y $y
+  }
+  foreach x $edges_x {
+    if {$x >= $core_left && $x <= $core_right} {
+      lappend samples_x $x
+    }
+  }
+  foreach y $edges_y {
+    if {$y >= $core_bottom && $y <= $core_top} {
+      lappend samples_y $y
+    }
+  }
+  set samples_x [lsort -real -unique $samples_x]
+  set samples_y [lsort -real -unique $samples_y]
+
+  set samples [dict create]
+  foreach x $samples_x {
+    foreach y $samples_y {
+      set in_macro 0
+      foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set in_macro 1
+          break
+        }
+      }
+      if {$in_macro} continue
+      foreach channel $line_channels {
+        lassign $channel x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0} {
+          set y $y0
+          break
+        }
+      }
+      dict set samples [list $x $y] 1
+    }
+  }
+
+  # Samples that no cluster reaches yet, by bin, and every second sample
+  # where a cluster fits as a place to try.
+  set open [dict create]
+  set tries [dict create]
+  foreach point [dict keys $samples] {
+    lassign $point x y
+    set key [bin_of $x $y]
+    set covered 0
+    foreach place $places {
+      if {[distance_to $point $place] <= $reach} {
+        set covered 1
+        break
+      }
+    }
+    if {!$covered} {
+      dict lappend open $key $point
+    }
+    if {round(($x - $core_left) / $spare_sample_pitch) % 2 == 0
+        && round(($y - $core_bottom) / $spare_sample_pitch) % 2 == 0 && [fits $x $y]} {
+      dict lappend tries $key $point
+    }
+  }
+
+  # A gap holds no logic to take the centroid of, so each cluster goes to
+  # the place in the most crowded bin that reaches the most open samples.
+  while {[dict size $open]} {
+    set best_key ""
+    set best_count 0
+    foreach key [lsort -dictionary [dict keys $open]] {
+      set count [llength [dict get $open $key]]
+      if {$count > $best_count} {
+        set best_key $key
+        set best_count $count
+      }
+    }
+    set best_place [centroid [dict get $open $best_key]]
+    set best_reached 0
+    lassign $best_key column row
+    if {[dict exists $tries $best_key]} {
+      foreach try [dict get $tries $best_key] {
+        set reached 0
+        foreach near_column [list [expr {$column - 1}] $column [expr {$column + 1}]] {
+          foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $open [list $near_column $near_row]]} continue
+            foreach point [dict get $open [list $near_column $near_row]] {
+              if {[distance_to $point $try] <= $reach} {
+                incr reached
+              }
+            }
+          }
+        }
+        if {$reached > $best_reached} {
+          set best_place $try
+          set best_reached $reached
+        }
+      }
+    }
+    set place [legal_place {*}$best_place]
+    lappend places [list {*}$place $best_count "rows $best_key"]
+    incr row_added
+    set reached 0
+    foreach key [dict keys $open] {
+      set left {}
+      foreach point [dict get $open $key] {
+        if {[distance_to $point $place] > $reach} {
+          lappend left $point
+        } else {
+          incr reached
+        }
+      }
+      if {[llength $left]} {
+        dict set open $key $left
+      } else {
+        dict unset open $key
+      }
+    }
+    if {!$reached} {
+      error "spare cells: no cluster can reach the samples of bin $best_key"
+    }
+  }
+  puts "spare cells: [dict size $samples] samples over the rows, $row_added clusters added for them"
+}
 set legal_places $places
+
+# ECO RESERVE
+# Each gate of ECO 1 takes the nearest free spare of its type to the centre
+# of its registers. Every cluster within the margin of the nearest one to
+# that centre holds one more of the type. A gate can then only take from a
+# cluster that holds one for it, and every cluster keeps its own mix.
+set reserve [dict create]
+if {$spare_reserve_eco} {
+  set registers [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm CLK] eq "NULL" || [$inst findITerm D] eq "NULL"} continue
+    dict set registers [lindex [split [string map {\\ ""} [$inst getName]] $] 0] $inst
+  }
+  foreach {masters names} $spare_eco_gates {
+    set register_points {}
+    foreach name $names {
+      if {![dict exists $registers $name]} {
+        error "spare cells: no register $name"
+      }
+      lassign [box_of [dict get $registers $name]] x0 y0 x1 y1
+      lappend register_points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    }
+    set centre [centroid $register_points]
+    set distances {}
+    foreach place $legal_places {
+      lassign $place x y
+      lappend distances [distance_to $centre [list $x [expr {$y + $cluster_height / 2.0}]]]
+    }
+    set nearest [tcl::mathfunc::min {*}$distances]
+    set index 0
+    foreach distance $distances {
+      if {$distance <= $nearest + $spare_reserve_margin} {
+        foreach master_name $masters {
+          dict update reserve $index held {
+            dict incr held $master_name
+          }
+        }
+      }
+      incr index
+    }
+  }
+  puts "spare cells: ECO 1's gates held in [dict size $reserve] clusters"
+}
 
 # CLUSTERS
 # Each cluster is laid out in a few rows at its place, and detailed
 # placement legalizes it. Every input is tied low, outputs stay open, and the
 # flop is held in reset with its clock low, outside the scan chains.
-#
-# The clusters nearest the registers that a planned change works on get
-# the extra cells that the change will take there, so that the reach holds
-# after it too.
-set extra_indexes {}
-if {$spare_extra_clusters > 0} {
-  set anchor_points {}
-  foreach inst [$block getInsts] {
-    set name [lindex [split [string map {\\ ""} [$inst getName]] $] 0]
-    foreach register $spare_extra_registers {
-      if {[string first $register $name] == 0} {
-        lassign [box_of $inst] x0 y0 x1 y1
-        lappend anchor_points [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-        break
-      }
-    }
-  }
-  if {![llength $anchor_points]} {
-    error "spare cells: no register matches $spare_extra_registers"
-  }
-  set anchor [centroid $anchor_points]
-  set by_distance {}
-  set index 0
-  foreach place $legal_places {
-    lappend by_distance [list $index [distance_to $anchor $place]]
-    incr index
-  }
-  foreach entry [lrange [lsort -real -index 1 $by_distance] 0 [expr {$spare_extra_clusters - 1}]] {
-    lappend extra_indexes [lindex $entry 0]
-  }
-  puts "spare cells: [llength $anchor_points] registers around [format {%.1f %.1f} {*}$anchor], extra cells in [llength $extra_indexes] clusters"
-}
-
 set low_net_count 0
 set cluster_index 0
+set row_cells 0
+set row_area 0.0
 set placed_cells [dict create]
 set report [open $out_dir/spares.rpt w]
 puts $report [format "%-10s %9s %9s %7s  %s" cluster x_um y_um logic origin]
@@ -361,12 +526,18 @@ foreach place $legal_places {
   set row_x [expr {$x - $spare_cluster_width / 2.0}]
   set cell_x $row_x
   set mix $spare_cluster
-  if {$cluster_index in $extra_indexes} {
-    foreach {master_name count} $spare_extra_cells {
+  set held {}
+  if {[dict exists $reserve $cluster_index]} {
+    set held [dict get $reserve $cluster_index]
+    dict for {master_name count} $held {
       set at [lsearch -exact $mix $master_name]
+      if {$at < 0} {
+        error "spare cells: $master_name is not in the cluster"
+      }
       lset mix $at+1 [expr {[lindex $mix $at+1] + $count}]
     }
   }
+  set cluster_area 0.0
   foreach {master_name count} $mix {
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
@@ -382,6 +553,7 @@ foreach place $legal_places {
       $inst setLocation [to_dbu $cell_x] [to_dbu [expr {$y + $row * $row_height}]]
       $inst setPlacementStatus PLACED
       set cell_x [expr {$cell_x + $width}]
+      set cluster_area [expr {$cluster_area + $width * $row_height}]
       lappend cluster_objects $inst
       dict incr placed_cells $master_name
       foreach mterm [$master getMTerms] {
@@ -396,6 +568,7 @@ foreach place $legal_places {
           $tie setLocation [to_dbu $cell_x] [to_dbu [expr {$y + $row * $row_height}]]
           $tie setPlacementStatus PLACED
           set cell_x [expr {$cell_x + $tie_width}]
+          set cluster_area [expr {$cluster_area + $tie_width * $row_height}]
           lappend cluster_objects $tie
           dict incr placed_cells $spare_tie_low
           set net [odb::dbNet_create $block ${name}_low_[llength $low_nets]]
@@ -412,7 +585,15 @@ foreach place $legal_places {
   foreach object [concat $cluster_objects $low_nets] {
     $object setDoNotTouch 1
   }
-  puts $report [format "%-10s %9.2f %9.2f %7d  %s" $name $x $y $size $origin]
+  if {[llength $held]} {
+    puts $report [format "%-10s %9.2f %9.2f %7d  %s, holds %s" $name $x $y $size $origin $held]
+  } else {
+    puts $report [format "%-10s %9.2f %9.2f %7d  %s" $name $x $y $size $origin]
+  }
+  if {[string match rows* $origin]} {
+    incr row_cells [llength $cluster_objects]
+    set row_area [expr {$row_area + $cluster_area}]
+  }
   incr cluster_index
 }
 global_connect
@@ -438,8 +619,17 @@ puts $report [format "moved out of keep-outs %3d" $moved]
 if {$spare_clear_paths} {
   puts $report [format "moved off tight paths %4d" $cleared]
 }
-if {$spare_extra_clusters > 0} {
-  puts $report [format "with extra cells    %6d" [llength $extra_indexes]]
+if {$spare_cover_rows} {
+  puts $report [format "added for the rows  %6d (%d cells, %.1f um2)" $row_added $row_cells $row_area]
+}
+if {$spare_reserve_eco} {
+  set held_cells 0
+  dict for {index held} $reserve {
+    foreach count [dict values $held] {
+      incr held_cells $count
+    }
+  }
+  puts $report [format "holding for ECO 1   %6d (%d cells)" [dict size $reserve] $held_cells]
 }
 puts $report [format "spare cells         %6d" $spare_count]
 puts $report [format "logic cells         %6d (%d in channels)" $logic_count $channel_count]
