@@ -19,17 +19,21 @@ spare-cells-placed: $(PLACED_DIR)/placed.odb
 	$(SPARE_CHECK) --def $(PLACED_DIR)/placed.def --report $(SPARE_CHECK_DIR)/placed.rpt
 
 # The check must fail on the same layout less the cluster beside the level
-# memory's pin edge.
+# memory's pin edge. The 140 MHz grade also covers the gaps of its rows, so
+# that a neighbour stands in for any one cluster, and it loses every cluster
+# within the bound of the middle of that edge instead.
+SPARE_REMOVED := $(if $(filter 140,$(GRADE)),scripts/spare_hole.py --remove --within 135,tests/cases/spare_cluster_removed.py)
+
 spare-cells-bad: $(FINAL_DIR)/final.def
 	mkdir -p $(SPARE_CHECK_DIR)
-	python3 tests/cases/spare_cluster_removed.py $< $(SPARE_CHECK_DIR)/cluster_removed.def spare $(LEVEL_MACRO)
+	python3 $(SPARE_REMOVED) $< $(SPARE_CHECK_DIR)/cluster_removed.def spare $(LEVEL_MACRO)
 	! $(SPARE_CHECK) --def $(SPARE_CHECK_DIR)/cluster_removed.def > $(SPARE_CHECK_DIR)/bad.log 2>&1
 	cat $(SPARE_CHECK_DIR)/bad.log
 	grep -q "^FAIL .* logic cells lie over" $(SPARE_CHECK_DIR)/bad.log
 
 spare-cells-placed-bad: $(PLACED_DIR)/placed.odb
 	mkdir -p $(SPARE_CHECK_DIR)
-	python3 tests/cases/spare_cluster_removed.py $(PLACED_DIR)/placed.def $(SPARE_CHECK_DIR)/placed_cluster_removed.def spare $(LEVEL_MACRO)
+	python3 $(SPARE_REMOVED) $(PLACED_DIR)/placed.def $(SPARE_CHECK_DIR)/placed_cluster_removed.def spare $(LEVEL_MACRO)
 	! $(SPARE_CHECK) --def $(SPARE_CHECK_DIR)/placed_cluster_removed.def > $(SPARE_CHECK_DIR)/placed_bad.log 2>&1
 	cat $(SPARE_CHECK_DIR)/placed_bad.log
 	grep -q "^FAIL .* logic cells lie over" $(SPARE_CHECK_DIR)/placed_bad.log
@@ -45,12 +49,12 @@ spare-cells-left: $(FINAL_DIR)/final.def
 	mkdir -p $(SPARE_CHECK_DIR)
 	$(SPARE_CHECK) --def $< $(SPARE_LEFT_FLAGS) --report $(SPARE_CHECK_DIR)/left.rpt
 
-# The judged check must fail once the spares of the cluster beside the
-# level memory's pin edge are in use as well.
+# The judged check must fail once the spares of the clusters within the
+# bound of the middle of the level memory's pin edge are in use as well.
 spare-cells-left-bad: $(FINAL_DIR)/final.def
 	$(if $(SPARE_LEFT_JUDGED),,@echo "spare-cells-left judges no reach at GRADE=$(GRADE)"; exit 1)
 	mkdir -p $(SPARE_CHECK_DIR)
-	python3 scripts/spare_cluster_used.py $< $(SPARE_CHECK_DIR)/cluster_used.def spare $(LEVEL_MACRO)
+	python3 scripts/spare_hole.py --within 135 $< $(SPARE_CHECK_DIR)/cluster_used.def spare $(LEVEL_MACRO)
 	! $(SPARE_CHECK) --def $(SPARE_CHECK_DIR)/cluster_used.def > $(SPARE_CHECK_DIR)/left_bad.log 2>&1
 	cat $(SPARE_CHECK_DIR)/left_bad.log
 	grep -q "^FAIL .* logic cells lie over .* from a free spare" $(SPARE_CHECK_DIR)/left_bad.log
