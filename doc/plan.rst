@@ -1228,8 +1228,8 @@ The 140 MHz grade
 ~~~~~~~~~~~~~~~~~
 
 The 140 MHz grade keeps the reach, the mix and the spacing above, and the
-settings of its spare stage turn on two changes that leave the 120 MHz grade
-as released (its placed DEF rebuilds byte for byte).
+settings of its spare stage turn on three changes that leave the 120 MHz
+grade as released (its placed DEF rebuilds byte for byte).
 
 With the clusters in, the 120 MHz grade lost 0.25 ns of setup at the slow
 corner. On the 140 MHz grade we placed the same global placement with and
@@ -1264,22 +1264,119 @@ The stage therefore times the design at global placement and marks every
 cell of a path below 0.5 ns of setup slack. A cluster whose rows, widened by
 6 um, would cover such a cell moves to the nearest clear place within 20 um
 (20 of 141 clusters). Coverage for the reach is worked out from the moved
-places. With the extra XOR2 and XNOR2 below as well, the routed run gave
-+0.841 ns on paths from registers and +0.645 ns in all (SRAM reads
+places. With two more XOR2 and XNOR2 in four clusters as well, the routed
+run gave +0.841 ns on paths from registers and +0.645 ns in all (SRAM reads
 included). Runs that differ by a few cells thus differ by more than 0.1 ns
 after repair, and the loss that the clusters cause is of that order.
 
-ECO 1 takes six XNOR2 and four XOR2 around the window-sum registers. Each
-cluster holding one of each, the ECO empties the clusters there and leaves
-the nearest free XNOR2 up to 269 um from logic near the level memory. On the
-140 MHz grade the four clusters nearest the window-sum, ghost-threshold and
-ghost-flag registers hold two more XOR2 and two more XNOR2 each (16 cells).
+Coverage from the logic of global placement leaves gaps where no logic
+stands yet, such as the area east of the y line pair under the level memory
+and the strip west of the x pair. Timing repair and the tree later put cells
+there, and in one run a repair inverter ended 139 um or more from the nearest
+spare of every type. The stage therefore also covers samples on a 10 um grid
+over the rows outside the macros and their halos, with the same 105 um. The
+grid takes in the edges of every halo and channel, so a cell lies at most
+5 um each way from a sample. A sample in a line channel counts at the mouth,
+as the logic there does, and a sample in the band under the level memory
+counts where it is, although no cluster may stand in the band. A gap holds
+no logic to take a centroid of, so each of these clusters goes to the place
+in the bin with the most open samples that reaches the most of them. This
+adds 56 clusters (1,232 cells, 15,038 um2, 0.50% of the core) to the 137
+that the logic needs.
+
+ECO 1 takes 22 spares, each the nearest free one of its type to the centre
+of the registers that it joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - taken nearest
+   * - three XNOR2 and two XOR2 a lane
+     - the window-sum bit, its ghost-threshold bit and the lane's ghost flag
+   * - NAND3, NOR2, two inverters and OAI21 a lane
+     - the lane's ghost flag
+   * - an inverter and a NAND2 (or a NOR2 and an inverter)
+     - bit 0 of the bank's ghost threshold
+
+The window-sum registers stand in the y channel, so the compare gates come
+from clusters 130 to 190 um away and empty them. Two more XOR2 and XNOR2 in
+the four clusters nearest the registers' centroid did not hold in full runs,
+since the ECO drew from other clusters. XNOR2 ended 143 um from logic in one
+run and the inverter 161 um in another. The stage
+therefore makes the ECO's picks itself on the cluster places. Every cluster
+within 60 um of the nearest one to a gate's centre holds one more spare of
+the gate's type. The 60 um is twice the spread, the most by which
+legalization and the ECO's choice by cell can move a pick to another
+cluster. A gate can then only take from a cluster that holds one for it, and
+every cluster keeps its own mix after the ECO. The bank bit's gates depend on
+the sense of the bus reset gate, so all three types are held for it. This
+puts 89 cells in 12 clusters.
+
+The reach on the final run of the 140 MHz grade, worst logic cell to the
+nearest free spare of each type, before these changes and with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - base, before
+     - after ECO 1, before
+     - base, with them
+     - after ECO 1, with them
+   * - ``sg13g2_inv_1``
+     - 112.9 um
+     - 160.6 um (26 cells over)
+     - 103.3 um
+     - 103.3 um
+   * - ``sg13g2_nand2_1``
+     - 113.0 um
+     - 113.0 um
+     - 107.3 um
+     - 107.3 um
+   * - ``sg13g2_nor2_1``
+     - 112.4 um
+     - 128.1 um
+     - 107.4 um
+     - 107.4 um
+   * - ``sg13g2_nand3_1``
+     - 114.5 um
+     - 114.5 um
+     - 110.9 um
+     - 110.9 um
+   * - ``sg13g2_xor2_1``
+     - 114.0 um
+     - 114.0 um
+     - 105.0 um
+     - 105.0 um
+   * - ``sg13g2_xnor2_1``
+     - 117.8 um
+     - 117.8 um
+     - 109.9 um
+     - 109.9 um
+   * - ``sg13g2_o21ai_1``
+     - 118.6 um
+     - 122.5 um
+     - 110.3 um
+     - 110.3 um
+   * - worst of the other types
+     - 119.7 um
+     - 119.7 um
+     - 114.1 um
+     - 114.1 um
+
+The 193 clusters hold 4,363 spares (52,888 um2, 1.76% of the core). The
+flow's final setup at the slow corner was +0.588 ns (an SRAM read path) and
+hold +0.303 ns, against +0.667 ns and -0.081 ns in the run before, which is
+within the spread between runs given above.
+
 ``make spare-cells-eco-placed`` makes ECO 1's picks on the placed design by
-the ECO's own rule and judges the reach that is left. Every type then stays
-within 135 um (XNOR2 113 um, XOR2 112 um). ``make spare-cells-left`` judges
-the same reach on the 140 MHz grade's ECO database and fails beyond 135 um,
-and ``make spare-cells-left-bad`` marks the spares of the cluster beside the
-level memory's pin edge as used and must fail. On the 120 MHz grade
+the ECO's own rule and judges the reach that is left. ``make spare-cells-left``
+judges the same reach on the 140 MHz grade's ECO database and fails beyond
+135 um. On the 140 MHz grade a neighbour reaches the logic of any single
+cluster, so ``make spare-cells-bad`` and ``make spare-cells-left-bad`` take out
+or use every cluster with a cell within 135 um of the middle of the level
+memory's pin edge (three clusters) and must fail. On the 120 MHz grade
 ``spare-cells-left`` only reports, since that grade stays as released.
 
 Spare pins
