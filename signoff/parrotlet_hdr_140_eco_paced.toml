@@ -11,4 +11,4 @@ def = "build/g140/eco/final/final.def"
 gds = "build/g140/eco/gds/parrotlet_hdr.gds"
 
 [power]
-workload = "test=paced,cases=cases"
+workload = "test=paced,cases=cases,period_ns=7.142"

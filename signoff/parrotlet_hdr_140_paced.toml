@@ -12,4 +12,4 @@ def = "build/g140/flow/final/final.def"
 gds = "build/g140/flow/gds/parrotlet_hdr.gds"
 
 [power]
-workload = "test=paced"
+workload = "test=paced,period_ns=7.142"
