@@ -11,7 +11,8 @@ layout. A reading of release 1.1's power gave P1 to P7, which changed the RTL
 for power alone (release 1.2). Each RTL change there names its power gain.
 Release 1.2 could take no change after release in metal alone, and E1 to E6
 put spare cells into the base layers and made the first change, ECO 1, on
-them (release 1.3). The frozen RTL did not change.
+them (release 1.3). The frozen RTL did not change. A reading of release 1.3 gave F1 to F4, and
+a review of the plan for the 140 MHz grade G1 to G3 (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -374,3 +375,68 @@ them (release 1.3). The frozen RTL did not change.
        netlist and the patched RTL's netlist, the SPEF carry a fixed date
        field, and the integration notes give each release's ghost rule.
      - the ECO's ``rebuilt`` check, release run 012
+   * - F1
+     - With the spare clusters in, functional setup at slow fell by 0.25 ns
+       (+1.091 to +0.840 ns), and the cause was not isolated.
+     - medium
+     - On the 140 MHz grade the clusters stood at the centroids of each
+       bin's logic, 2 to 5 um from cells of the tightest lane paths, and
+       took room that timing repair needed beside them (setup after repair
+       +0.424 ns without clusters, +0.372 ns with them). The grade's spare
+       stage times the design at global placement and moves a cluster off
+       any cell of a path below 0.5 ns (20 um at most). The 120 MHz grade
+       stays as released.
+     - 140 MHz spare stage (*Parrotlet-HDR design plan*, Spare cells, The
+       140 MHz grade); run 013
+   * - F2
+     - After ECO 1 the nearest free XNOR2 was 269 um from logic near the
+       level memory, beyond the 135 um reach, and the reach left after an
+       ECO was only reported.
+     - medium
+     - On the 140 MHz grade the stage repeats ECO 1's picks on the cluster
+       places and gives each cluster near a pick one more cell of that type,
+       and it covers every row outside the macros, not only the logic of
+       global placement, since repair adds cells later. ``make
+       spare-cells-left`` judges the reach on the grade's ECO database. The
+       120 MHz grade keeps its released layout, so its reach after ECO 1 is
+       still only reported.
+     - ``make spare-cells-left``, ``make spare-cells-left-bad`` (140 MHz)
+   * - F3
+     - The ECO picture drew the spares in use and the rerouted nets in one
+       red.
+     - low
+     - Spares in use are red and rerouted nets green, the spares drawn over
+       the wires; the picture of release 1.3 is redrawn so.
+     - ``make picture-eco``
+   * - F4
+     - The release 1.3 job read ``[frozen] layers`` as the layers that may
+       change.
+     - low
+     - None needed: the command holds the layers it lists, so the table that
+       names the top metals and their vias is right. The 140 MHz ECO keeps
+       the same table.
+     - the ECO configurations' ``frozen`` check
+   * - G1
+     - The worst path at 7.142 ns starts at a quasi-static shadow register,
+       so the single-cycle deficit was overstated.
+     - medium
+     - The gain paths into front and back R2 and the threshold paths into
+       front R4 get two cycles on the 140 MHz grade (setup 2, hold 1). An
+       assertion bench holds every register behind them off on the edge
+       after each shadow load.
+     - ``make shadow-hold``, ``make shadow-hold-bad`` (CI)
+   * - G2
+     - The paced run at 140 MHz runs faster than the sensor, so the 120 MHz
+       grade's 36.66 mW bar would fail a grade well within its energy.
+     - medium
+     - The 140 MHz grade's paced bar is 42.8 mW, the same energy per run,
+       and the power at sensor rate is estimated from the paced run's split.
+     - ``make power-split``, ``make power-sensor-rate``
+   * - G3
+     - There was no area budget for a faster synthesis in the frozen
+       outline.
+     - medium
+     - The 140 MHz netlist, scan flops included, may have at most 5% more
+       cell area than the 120 MHz grade's, and the floorplan check stays at
+       52% +- 1 point.
+     - ``make grade-area``, ``make grade-area-bad``
