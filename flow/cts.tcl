@@ -121,6 +121,26 @@ while {$emptied} {
 puts "cts: removed $removed_buffers clock buffers and inverters without load"
 estimate_parasitics -placement
 
+# CLOCK PINS
+# Where an SRAM clock climbed to the clock pin's own net, the pin drives that
+# SRAM's buffer across the die. One buffer beside the pin then takes every
+# load of the pin, so that the SoC's clock driver sees a single input and the
+# timing models hold to flat timing.
+foreach clock $clock_names {
+  set port [get_ports $clock]
+  set root_net [get_nets -of_objects $port]
+  if {[llength [get_pins -of_objects $root_net -filter "direction == input"]] < 2} continue
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set x [expr {max([$box xMin], [$core xMin]) / $dbu + 5.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $clock_pin_buffer -net $root_net -location [list $x $y] \
+    -buffer_name clock_pin -net_name clock_pin
+  puts "cts: $clock drives one buffer at the pin"
+}
+estimate_parasitics -placement
+
 # TREE BALANCE
 # Paths between clk_axil and clk_core are timed as synchronous, so the mean
 # register arrivals of the two trees must meet. The earlier tree gets buffers

@@ -76,6 +76,11 @@ foreach line [split $text \n] {
   if {[string match "current_design *" $line]} {
     continue
   }
+  # A multicycle path between registers inside the block has no cell on
+  # the model's side, and no port arc crosses it.
+  if {[string match "set_multicycle_path *" $line] && ![string match "*get_ports*" $line]} {
+    continue
+  }
   if {[regexp {^(set_(input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} $line \
         -> command kind value before pin after]} {
     if {![dict exists $references $pin]} {

@@ -154,6 +154,7 @@ set wire_scales {slow 1.12 typ 1.0 fast 0.88}
 set clock_fanout_limit 8             ;# the kit's Liberty limit binds clock nets too
 set cts_cluster_size   8             ;# sinks under a leaf, at most the fanout limit
 set clock_buffer       sg13g2_buf_8  ;# SRAM clocks, tree balance and bare roots, not the tree itself
+set clock_pin_buffer   sg13g2_buf_16 ;# a clock pin with several loads drives this one instead
 set clock_skew_limit   0.30          ;# register arrivals within one clock, ns
 set clock_names        {clk_core clk_axil}
 set macro_clock_pin    A_CLK
