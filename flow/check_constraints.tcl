@@ -7,7 +7,7 @@ read_db $flow_dir/placed/placed.odb
 foreach lib $slow_liberty {
   read_liberty $lib
 }
-read_sdc constraints/${design_top}_$mode.sdc
+read_sdc [dict get [list func $func_sdc shift $shift_sdc] $mode]
 source $rc_settings
 estimate_parasitics -placement
 
