@@ -277,7 +277,7 @@ check-outline-bad: $(SYNTH_DIR)/synth.v
 
 # SIGN-OFF
 # Every run writes to a folder of its own, which the command empties first.
-signoff-bench: $(FUNC_SDC)
+signoff-bench: $(FUNC_SDC) $(GRADE_DESIGN)
 	mkdir -p $(SIGNOFF_BENCH_DIR)
 	signoff run $(GRADE_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BENCH_DIR)
 
