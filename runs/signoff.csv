@@ -14,6 +14,40 @@ parrotlet_hdr,setup_slack_ns,0.839827
 parrotlet_hdr,synth_cells,32019
 parrotlet_hdr,timed_endpoints,21539
 parrotlet_hdr,wire_length_um,2.07586e+06
+parrotlet_hdr-140,bench_mpixel_per_s,280.03
+parrotlet_hdr-140,bench_update_latency_cycles,15
+parrotlet_hdr-140,cell_area_um2,684263
+parrotlet_hdr-140,core_area_um2,3.0012e+06
+parrotlet_hdr-140,die_area_um2,3.07905e+06
+parrotlet_hdr-140,energy_per_pixel_nj,0.170688
+parrotlet_hdr-140,excepted_endpoints,564
+parrotlet_hdr-140,exceptions,12
+parrotlet_hdr-140,hold_slack_ns,0.069921
+parrotlet_hdr-140,max_delays_ns,7.142
+parrotlet_hdr-140,multicycles,3
+parrotlet_hdr-140,period_ns,7.142
+parrotlet_hdr-140,power_mw,47.7977
+parrotlet_hdr-140,setup_slack_ns,0.588158
+parrotlet_hdr-140,synth_cells,32392
+parrotlet_hdr-140,timed_endpoints,21537
+parrotlet_hdr-140,wire_length_um,2.06147e+06
+parrotlet_hdr-140-eco,bench_mpixel_per_s,280.03
+parrotlet_hdr-140-eco,bench_update_latency_cycles,15
+parrotlet_hdr-140-eco,cell_area_um2,684263
+parrotlet_hdr-140-eco,core_area_um2,3.0012e+06
+parrotlet_hdr-140-eco,die_area_um2,3.07905e+06
+parrotlet_hdr-140-eco,energy_per_pixel_nj,0.17074
+parrotlet_hdr-140-eco,excepted_endpoints,564
+parrotlet_hdr-140-eco,exceptions,12
+parrotlet_hdr-140-eco,hold_slack_ns,0.070253
+parrotlet_hdr-140-eco,max_delays_ns,7.142
+parrotlet_hdr-140-eco,multicycles,3
+parrotlet_hdr-140-eco,period_ns,7.142
+parrotlet_hdr-140-eco,power_mw,47.8124
+parrotlet_hdr-140-eco,setup_slack_ns,0.589131
+parrotlet_hdr-140-eco,synth_cells,32355
+parrotlet_hdr-140-eco,timed_endpoints,21537
+parrotlet_hdr-140-eco,wire_length_um,2.07205e+06
 parrotlet_hdr-eco,bench_mpixel_per_s,240.01
 parrotlet_hdr-eco,bench_update_latency_cycles,15
 parrotlet_hdr-eco,cell_area_um2,658448
