@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildca
            POWER_CONFIG_workload=$(GRADE_ECO_CONFIG) POWER_CONFIG_paced=$(GRADE_ECO_PACED_CONFIG) \
            RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-signoff eco-release-views picture-eco
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-signoff eco-release-views picture-eco
 
 # The patched RTL, synthesized as the base is, is what the ECO's netlist is
 # proved against.
@@ -60,6 +60,13 @@ eco-paths: eco-gds
 	done; done
 	cat $(ECO_DIR)/final/eco_paths.rpt
 
+# Every net whose pins or wiring the ECO changed, against the base's final
+# DEF, and whether the ECO's script changed its pins. A net in wiring only is
+# a neighbour that the router moved.
+eco-nets: eco-gds
+	python3 scripts/eco_nets.py --base $(FINAL_DIR)/final.def --eco $(ECO_FINAL_DEF) --report $(ECO_DIR)/fill/eco.rpt \
+	  > $(ECO_DIR)/final/eco_nets.rpt; status=$$?; tail -n 1 $(ECO_DIR)/final/eco_nets.rpt; exit $$status
+
 # The spares that the ECO used and the nets that it rerouted, over the base.
 picture-eco: eco-gds
 	mkdir -p $(ECO_DIR)/picture
@@ -80,9 +87,9 @@ eco-signoff: eco-synth eco-gds $(HANDOFF_WORK_DIR)/views.done
 	status=0; \
 	$(ECO_MAKE) $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
 	signoff run $(GRADE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(MAKE) eco-paths || status=1; \
+	$(MAKE) eco-paths eco-nets || status=1; \
 	$(ECO_MAKE) spare-cells-left $(if $(SPARE_LEFT_JUDGED),spare-cells-left-bad) || status=1; \
-	$(ECO_MAKE) power-split || status=1; \
+	$(ECO_MAKE) power-split power-sensor-rate || status=1; \
 	$(ECO_MAKE) ir-crossings current-density || status=1; \
 	$(ECO_MAKE) handoff model-port-slack integration-trial || status=1; \
 	$(ECO_MAKE) gate-enable-slack table-read-timing || status=1; \
