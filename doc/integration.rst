@@ -368,6 +368,72 @@ master and place, the ports, the pins and their order, the outline, and
 TopMetal1, TopMetal2 and their vias unchanged (the ``frozen`` check of
 ``signoff/parrotlet_hdr_eco.toml``, on the final layouts).
 
+Release 1.4 adds the 140 MHz grade with ECO 1 made on it in the same way
+(``signoff/parrotlet_hdr_140_eco.toml``); its 120 MHz grade is release 1.3's
+layout, rebuilt byte for byte. Both grades after ECO 1 follow the ghost rule
+of release 1.3 (Speed grades).
+
+Speed grades
+------------
+
+From release 1.4 the block comes in two speed grades built from the same
+frozen RTL: the 120 MHz grade of the earlier releases and a 140 MHz grade.
+Both take the same place in the SoC's floorplan. The outline, every pin with
+its layer, shape and place, the pin order and the supply straps on TopMetal1
+are the same in both LEF abstracts (``make grade-pins``), and after ECO 1
+both behave the same at their ports, cycle for cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - 120 MHz grade
+     - 140 MHz grade
+   * - ``clk_core`` / ``clk_axil``
+     - 8.333 / 16.666 ns
+     - 7.142 / 14.284 ns
+   * - throughput
+     - 240 Mpixel/s
+     - 280 Mpixel/s
+   * - update latency at sensor rate
+     - 16 cycles at most
+     - 16 cycles at most
+   * - port budgets, clock-pin window, resets, scan shift
+     - as in this document
+     - the same, in ns
+   * - views
+     - ``views/``
+     - ``views/g140/``
+   * - sign-off configurations
+     - ``parrotlet_hdr``, ``parrotlet_hdr-eco``
+     - ``parrotlet_hdr-140``, ``parrotlet_hdr-140-eco``
+   * - power, workload / paced run (typical)
+     - 40.79 / 30.23 mW
+     - 47.81 / 35.41 mW
+   * - energy per pixel at the workload
+     - 0.170 nJ
+     - 0.171 nJ
+
+What differs between the grades is the implementation below the pins: the
+placement, clock trees and routing, so the GDS, the netlist, the SPEF, the
+timing models of each corner and the hand-off SDC are each grade's own. The
+140 MHz grade's functional SDC adds two-cycle paths from the gain and
+threshold shadow registers into the lanes' multiply stages, which hold
+because the shadows load only with the pipeline empty. They lie inside the
+block and change no port's timing. The SoC must use the Liberty and SDC of
+the grade that it places, and time ``clk_core`` at that grade's period.
+
+At 140 MHz the paced bench run (613 idle cycles in every 1,000 pairs) sends
+173.6 Mpixel/s, faster than the sensor's 149 Mpixel/s. It still leaves at
+most one idle cycle between the pairs of a line, so its latency covers the
+sensor's, and its power lies above the power at sensor rate, which we
+estimate at 31.25 mW from the run's split (per-pixel part scaled to the
+sensor's rate, per-cycle part kept; ``make power-sensor-rate``).
+
+The crossings of the 140 MHz grade tolerate 196 ps with ``clk_axil``
+late and 206 ps with it early at the fast corner, against the 100 ps
+required (``make GRADE=140 clock-window``).
+
 Hand-off views
 --------------
 
@@ -375,8 +441,9 @@ Hand-off views
 ``handoff/`` of the flow's build folder (``build/flow/handoff`` by default),
 and then checks them.
 
-Each release commits its text views in ``views/``: the LEF abstract, the
-timing model of each corner, both SDCs and the pin order. ``make
+Each release commits its text views in ``views/`` (the 120 MHz grade) and
+``views/g140/`` (the 140 MHz grade): the LEF abstract, the timing model of
+each corner, both SDCs and the pin order. ``make
 release-views`` copies them from a build whose hand-off check passed, with
 ``views/MANIFEST.tsv``, which gives the size and SHA-256 of every view. The
 GDS, the netlist and the SPEF are listed in the manifest but not committed,

@@ -1367,8 +1367,8 @@ nearest free spare of each type, before these changes and with them:
 
 The 193 clusters hold 4,363 spares (52,888 um2, 1.76% of the core). The
 flow's final setup at the slow corner was +0.588 ns (an SRAM read path) and
-hold +0.303 ns, against +0.667 ns and -0.081 ns in the run before, which is
-within the spread between runs given above.
+hold +0.070 ns at fast, against +0.667 ns and a core-to-bus hold miss in the
+run before, which is within the spread between runs given above (run 013).
 
 ``make spare-cells-eco-placed`` makes ECO 1's picks on the placed design by
 the ECO's own rule and judges the reach that is left. ``make spare-cells-left``
@@ -1604,14 +1604,17 @@ GRADE=140 grade-area`` compares the two grades' floorplan reports.
      - 572,817 um2
      -
      - 51.75%
-   * - 140 MHz, grade's clocks
+   * - 140 MHz, grade's clocks for one cycle (built)
      - 577,420 um2
      - +0.80%
      - 51.90%
-   * - 140 MHz, with the shadow exceptions
+   * - 140 MHz, with the shadow exceptions in synthesis
      - 577,565 um2
      - +0.83%
      - 51.90%
+
+The built netlist has 32,392 cells (sign-off ``synth_cells``) against the
+120 MHz grade's 32,019, and 55.5% utilization once routed, spares included.
 
 Quasi-static paths
 ~~~~~~~~~~~~~~~~~~
@@ -1693,39 +1696,88 @@ reconvergence credit, and about 0.21 ns on a crossing, where the two trees
 share no path. Both stay within the uncertainty and margin above.
 
 The 140 MHz grade keeps the tree of the 120 MHz grade (leaf plan, skew
-limit, balance between the two clocks) but moves the SRAM clocks. At
-7.142 ns the SRAM read paths bind: 6.8 ns from clock to DOUT at slow leaves
+limit, balance between the two clocks) but gives the SRAM clocks more lead.
+At 7.142 ns the SRAM read paths bind: 6.8 ns from clock to DOUT at slow left
 +0.435 ns with the SRAMs clocked 0.76 ns ahead of their capture flops, while
-the SRAMs' inputs keep +0.90 ns. The grade's SRAMs therefore take their
-clock straight from the clock pin's net (a lead of 1.3 ns asked), which
-lends the read paths 0.15 ns from the input side.
+the SRAMs' inputs kept +0.90 ns. The grade therefore asks for a lead of
+1.3 ns, and each SRAM takes its clock from the earliest tree net that gives
+it. Where the walk up the tree reaches the clock pin's own net, the pin then
+drives one buffer beside it instead of the SRAM buffers across the die,
+since a star of long wires on the pin put 0.1 ns between the timing models
+and flat timing at the ports (a trial of run 013). As built, the SRAMs hang
+on the first level below the root.
+
+.. list-table:: Clock tree of the 140 MHz grade (``make GRADE=140 clock-tree-report``, run 013)
+   :header-rows: 1
+
+   * - corner
+     - ``clk_core`` flops, mean / skew
+     - SRAMs ahead of the flops
+     - ``clk_axil`` flops, mean / skew
+     - ``clk_axil`` less ``clk_core``
+   * - slow
+     - 1.847 / 0.170 ns
+     - 1.06 to 1.17 ns
+     - 1.868 / 0.076 ns
+     - +0.021 ns
+   * - fast
+     - 0.746 / 0.076 ns
+     - 0.36 to 0.44 ns
+     - 0.807 / 0.034 ns
+     - +0.062 ns
+
+With this insertion the 5% derate costs about 0.1 ns on a core path after
+the reconvergence credit, as on the 1.3 layout above.
 
 Attempts
 ~~~~~~~~
 
-.. list-table:: Setup at slow, functional mode, 140 MHz (flow's final timing; trials of run 013)
+Each attempt below was built to the final stage with the flow's own timing,
+which agrees with the sign-off within 1 ps (trials of run 013). Placed timing
+is at slow with ideal clocks, so the SRAM reads, which get their lead only
+from the tree, read about -0.3 ns there.
+
+.. list-table:: 140 MHz grade, functional mode
    :header-rows: 1
 
    * - attempt
-     - setup
+     - placed (slow)
+     - setup (slow)
      - hold (fast)
-     - worst path
+     - worst path, or what failed
    * - synthesis at the grade's clocks, 120 MHz flow settings
+     - -0.316 ns
      - +0.435 ns
      - +0.069 ns
      - SRAM read into ``dout_q``
-   * - and the SRAMs clocked from the clock pin's net
+   * - and a lead of 1.3 ns for the SRAM clocks
+     - -0.316 ns
      - +0.583 ns
      - +0.061 ns
-     - SRAM read, lane logic within 11 ps
-   * - and the shadow exceptions
+     - SRAM clocks on the pin's net; the hand-off models 0.1 ns off flat
+       timing
+   * - and the shadow exceptions, synthesis included
+     - -0.821 ns
      - +0.621 ns
-     - 
-     - table read into ``r3_remainder``
-   * - and the spare stage's keep-clear and extra XOR2/XNOR2
-     - XXX
-     - XXX
-     - XXX
+     -
+     - synthesis drew the squarer (``r4_square``) slower: placed timing
+       beyond 5% of the period
+   * - synthesis for one cycle, exceptions in layout and sign-off, spare
+       keep-clear
+     - -0.316 ns
+     - +0.667 ns
+     - -0.012 ns
+     - a core-to-bus hold miss behind 17 tree-balance buffers
+   * - and spares on every row and a reserve for ECO 1 (built)
+     - -0.300 ns
+     - +0.588 ns
+     - +0.070 ns
+     - SRAM read into ``dout_q``; hold at the state input's skid entry
+
+The built layout keeps +0.171 ns above the kept margin. The deficit of the
+first table is closed by synthesis at the grade's clocks and the SRAM clock
+lead, and the shadow exceptions add margin on the gain and threshold paths.
+No RTL change is needed.
 
 Size
 ----

@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 013
+     - Commit the 140 MHz grade's hand-off views after ECO 1 in views/g140 (011cb3a)
+     - GDS of the 140 MHz grade and of ECO 1 on it, both sign-offs with ``--record`` and every project check; six attempts before it
+     - 0.588 (ECO 0.589)
+     - 0.000
+     - 0.070
+     - 0
+     - 0
+     - 3.001
+     - 140 MHz: base 47.80 mW, ECO 47.81 mW, 0.171 nJ a pixel; 4,363 spares, 22 used, 59 nets rerouted
    * - 012
      - Give the plan the spare-cell cost of the base of release 1.3 and the mapping of ECO 1 onto spares (dfa86ba)
      - GDS of the base and of ECO 1, both sign-offs under the release bars and every project check from a clean checkout, SIGNOFF PASS for both

@@ -4,7 +4,7 @@ Parrotlet-HDR is the recursive temporal HDR fusion engine of a 130 nm camera
 SoC. It merges each exposure of a 2-megapixel sensor, which alternates long
 and short exposures at 60 a second, into a running radiance estimate per
 pixel that lives in frame memory. Two lanes take one Bayer pair per cycle at
-120 MHz. Each pixel is tested against its prior, and its same-colour
+120 MHz, or at 140 MHz in the faster speed grade. Each pixel is tested against its prior, and its same-colour
 neighbours' test results two rows above and below decide between a ghost
 restart and a Kalman blend. The block is one flat level on IHP SG13G2 with six
 line-window SRAMs, a level-memory SRAM, a noise table in flops, AXI4-Stream
@@ -17,57 +17,75 @@ the north edge, level memory at the north-east corner, streams on the south
 edge, register bus and scan on the west edge), drawn by `make picture-routed`
 in run 012.*
 
-**Release 1.3** is commit dfa86ba (*Give the plan the spare-cell cost of the
-base of release 1.3 and the mapping of ECO 1 onto spares, ...*). It adds
-spare cells to the base layers and makes the first change after release,
-ECO 1, as a metal-only change on them: a pixel is a ghost when its level sum is at
-least `GHOST_THRESHOLD`, which now resets to 9, so a block whose threshold is
-never written behaves as before (*Parrotlet-HDR integration notes*,
-Releases). `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-that commit rebuilt the base and the ECO and gave SIGNOFF PASS for both
-configurations, `parrotlet_hdr` and `parrotlet_hdr-eco`, with every project
-check, in 79 minutes (run 012). The frozen RTL and the locked testbench are
-unchanged. ECO 1's RTL, model, bench and document changes are patches in
-`eco/` that make applies to a copy.
+**Release 1.4** is commit @R14@ (*@R14MSG@*). It adds a
+140 MHz speed grade of the frozen RTL in the same outline, pins and pin
+order, and makes ECO 1 on it in metal, so the SoC can take either grade in
+the same place (*Parrotlet-HDR integration notes*, Speed grades). `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit built
+both grades and both ECOs and gave SIGNOFF PASS for all four
+configurations, `parrotlet_hdr`, `parrotlet_hdr-eco`, `parrotlet_hdr-140`
+and `parrotlet_hdr-140-eco`, with every project check, in @RTIME@ minutes
+(run 014). The 120 MHz grade is release 1.3's, rebuilt byte for byte.
 
-| figure | release 1.2 | base of 1.3 | 1.3 after ECO 1 |
-|---|---|---|---|
-| setup, func, slow (kept above +0.417 ns) | +1.091 ns | +0.840 ns | +0.842 ns |
-| hold, fast, func / shift | +0.055 / +0.054 ns | +0.054 / +0.058 ns | +0.054 / +0.058 ns |
-| power, workload / sensor rate | 41.005 / 30.41 mW | 40.779 / 30.22 mW | 40.793 / 30.23 mW |
-| spare cells | none | 2,926 in 133 clusters, every logic cell within 120 um of each type | 22 in use, 2,904 left |
-| nets rerouted by the ECO | | | 54, and no cell added, removed, moved or resized |
+| figure | 120 MHz grade (release 1.3) | 140 MHz grade |
+|---|---|---|
+| core clock | 8.333 ns, 240.01 Mpixel/s | 7.142 ns, 280.03 Mpixel/s |
+| setup, func, slow (kept above +0.417 ns) | +0.842 ns | +0.589 ns |
+| hold, fast, func / shift | +0.054 / +0.058 ns | +0.070 / +0.072 ns |
+| power, workload / paced run (typical) | 40.79 / 30.23 mW | 47.81 / 35.41 mW |
+| energy per pixel, workload | 0.170 nJ | 0.171 nJ (at most 0.180) |
+| cells after synthesis / utilization routed | 32,019 / 54.6% | 32,392 / 55.5% |
+| spare cells | 2,926 in 133 clusters | 4,363 in 193 clusters |
+| ECO 1: spares used / nets rerouted | 22 / 54 | 22 / 59 |
 
-- The plan derives the spares' reach (135 um) from the 0.417 ns of setup
-  that every path keeps for a later change, their mix from the netlist's
-  own, and their clustering and cost (*Parrotlet-HDR design plan*, Spare
-  cells). `make spare-cells` holds every logic cell within that reach.
-- ECO 1 rewires 22 spares on the base's final database
-  (`eco/ghost_inclusive.tcl`) and reroutes only the 54 nets whose pins
-  changed. Its own sign-off configuration holds every cell, port, pin and
-  the outline, and the top metals, to the base, and proves the netlist equal
-  to the synthesized patched RTL. The worst path through a spare keeps
-  +4.330 ns of setup (slow) and +0.443 ns of hold (fast).
-- `views/` holds the views of the design after ECO 1, whose manifest also
-  lists the base's GDS and netlist. The SPEF now repeat byte for byte.
+Figures are those of the designs after ECO 1 (run 014), with the cell
+count of the base.
 
-What stays thin: functional setup fell by 0.25 ns with the spares in place;
-after ECO 1 the nearest free XNOR2 lies up to 269 um from logic near the
-level memory, beyond the 135 um reach; spare flops are outside the scan
-chains until a change stitches them; the cells in the SRAM channels reach a
-spare only through the channel's mouth. Release 1.2 is commit 1b8b70d (run
-010), release 1.1 commit 9fed959 (run 008) and release 1.0 commit 6f6bac4
-(run 007). Later commits change only the README, the run records and the
-routed picture.
+- At 140 MHz the paced run (613 idle cycles in every 1,000 pairs) sends
+  173.6 Mpixel/s, faster than the sensor's 149 Mpixel/s. It still leaves at
+  most one idle cycle between the pairs of a line, so its latency covers the
+  sensor's, and its power lies above the power at sensor rate, which we
+  estimate at 31.25 mW from its split by class (`make
+  power-sensor-rate`). Its bar is 42.8 mW, the same energy per run as the
+  120 MHz grade's 36.66 mW.
+- The 140 MHz grade synthesizes at its own clocks for one cycle on every
+  path, clocks its SRAMs 1.1 ns ahead of their capture flops, and gives the
+  gain and threshold paths out of the quasi-static shadow registers two
+  cycles, proved by an assertion bench (`make shadow-hold`). Its netlist
+  has 0.8% more cell area than the 120 MHz grade's (`make grade-area`).
+- Its spare stage keeps clusters off the tightest paths, covers every row
+  that repair may later fill, and holds a reserve where ECO 1 draws, so
+  that after ECO 1 every logic cell keeps a spare of each type within
+  135 um (worst 114 um, `make spare-cells-left`).
+- The grades' LEF pins and pin order agree (`make grade-pins`); `views/`
+  holds the 120 MHz grade's views and `views/g140/` the 140 MHz grade's.
 
-`doc/images/spares.png` draws the 133 clusters over the routed base and
-`doc/images/eco.png` the spares and nets of ECO 1 (`make picture-spares`,
-`make picture-eco`, run 011).
+What stays thin: the 140 MHz grade keeps 0.171 ns above the kept margin,
+set by the SRAM reads, and its hold is +0.070 ns at the state input's skid
+entry; its flow varies by 0.1 to 0.2 ns of setup between runs that differ by
+a few cells; the 120 MHz grade keeps release 1.3's spare plan, so after
+ECO 1 its nearest free XNOR2 is still up to 269 um from logic near the
+level memory. Release 1.3 is commit dfa86ba (run 012), release 1.2 commit
+1b8b70d (run 010), release 1.1 commit 9fed959 (run 008) and release 1.0
+commit 6f6bac4 (run 007). Later commits change only the README, the run
+records and the pictures.
+
+![Routed 140 MHz grade](doc/images/routed_140.png)
+
+*Routed base of the 140 MHz grade, drawn by `make GRADE=140
+picture-routed` in run 013; `doc/images/paths_140.png` draws its 100 worst
+setup paths over the layout (`make GRADE=140 picture-paths`) and
+`doc/images/placed_140.png` its placement.*
+
+`doc/images/spares.png` draws the 120 MHz grade's 133 clusters over the
+routed base and `doc/images/eco.png` the spares (red) and rerouted nets
+(green) of ECO 1 on it (`make picture-spares`, `make picture-eco`, run 011).
 
 ## Targets and results
 
-Figures come from run 012 (release 1.3) for the design after ECO 1, with the
-base of 1.3 where it differs, unless another run is named.
+The first table is the 120 MHz grade's. Its figures come from run 012
+(release 1.3) for the design after ECO 1, with the base of 1.3 where it
+differs, unless another run is named; run 014 rebuilt the same layout.
 "sign-off" means the installed sign-off command measured the figure; the other rows come from the
 project's own checks and name their make target. What the checks leave out is
 listed under Status.
@@ -100,24 +118,65 @@ listed under Status.
 | spare cells | every logic cell within reach of a spare of each type, for a metal-only change | 2,926 cells in 133 clusters of 22, 8.2% of the logic; worst distance 120 um against the plan's 135 um | `make spare-cells` on the base |
 | ECO 1 | metal-only, on spares alone, own sign-off with a frozen base | 22 spares, 54 nets rerouted, no cell added, removed, moved or resized; paths through the spares +4.330 ns setup (slow), +0.443 ns hold (fast) | the ECO's sign-off (`frozen`, `equiv`), `make eco-paths` |
 
+### 140 MHz grade
+
+Figures come from run 014 (release 1.4) for the design after ECO 1, with its
+base where it differs.
+
+| target | specification | measured | by |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV, 3% uncertainty | 140 MHz (7.142 ns), +0.417 ns kept for later changes | setup slack +0.589 ns (func, slow), +1.983 (typ), +2.434 (fast) | sign-off, every mode and corner |
+| hold, 50 ps uncertainty | no violation, worst path named | +0.070 ns (func, fast: `state_in_tdata[63]` into the state slice's skid entry), +0.072 ns (shift, fast) | sign-off |
+| throughput / update latency | at least 280 Mpixel/s / at most 16 cycles | 280.03 Mpixel/s / 15 (workload), 16 at most at sensor rate | sign-off, bench at `+period_ns=7.142` |
+| energy per pixel | at most 0.180 nJ at the workload | 0.171 nJ (47.81 mW) | sign-off goal |
+| power, paced run | at most 42.8 mW, the 120 MHz grade's energy per run | 35.41 mW; 31.25 mW estimated at sensor rate | `make power-split`, `make power-sensor-rate` |
+| synthesized cell area | at most 5% above the 120 MHz grade's, scan flops included | 577,420 um2, +0.80%; 32,392 cells | `make grade-area`, sign-off `synth_cells` |
+| placed timing | within 5% of the period before the tree | -0.300 ns at slow, SRAM reads before their clock lead | `make GRADE=140 timing` |
+| outline, pins | the 120 MHz grade's | same die area; 316 pins, 374 shapes and 314 pin order lines equal | sign-off goal, `make grade-pins` |
+| static IR drop, current density | within 3%; the kit's DC limits | 0.14% (1.66 mV, VSS) along the straps, 0.17% at 400 um crossings; worst 12.3% of the limit | sign-off, `make ir-crossings`, `make current-density` |
+| scan | eight chains, shift simulation | 8 chains, shift simulation passes | `make scan-shift-sim` |
+| register file read | one cycle, every table flop gated | address to entry +2.222 ns at slow, hold +0.643 ns at fast; every table flop gated | `make table-read-timing`, `make table-gating` |
+| shadow exceptions | proof of each multicycle path | gain to front and back R2, thresholds to front R4 held on nine frames; both bad inputs fail | `make shadow-hold` (CI) |
+| spare cells after ECO 1 | a free spare of each type within 135 um of every logic cell | worst 114 um on the base and after ECO 1 | `make spare-cells`, `make spare-cells-left` |
+| ECO 1 | metal-only, no cell added, removed, moved or resized | 22 spares, 59 nets rerouted; paths through spares setup at least +2.838 ns (slow), hold at least +0.418 ns (fast) | the ECO's sign-off (`frozen`), `make eco-paths` |
+| clock pins | `clk_axil` within 100 ps of `clk_core` | crossings tolerate 196 ps late and 206 ps early (fast, base) | `make clock-window` |
+| other checks | as the 120 MHz grade | gating audit, register gating, gate enables, scan-enable timing, model port slack, shift budgets and the integration trial pass with their bad inputs | `make GRADE=140 grade-signoff` |
+
 ## Status
 
 The RTL was frozen at the first sign-off and changed after freeze for the
 review findings R6 and R7 and, for power alone, P2 and P3 (*Parrotlet-HDR
-design review*). Release 1.3 leaves it frozen and makes ECO 1 as patches and
-a metal-only change. Run 006 closed the block again in the frozen outline,
-run 007 released it as 1.0, run 008 as 1.1, run 010 as 1.2 and run 012 as
-1.3. These points stay thin or unchecked:
+design review*). Releases 1.3 and 1.4 leave it frozen, make ECO 1 as patches
+and a metal-only change, and build it at two speed grades. Run 006 closed
+the block again in the frozen outline, run 007 released it as 1.0, run 008
+as 1.1, run 010 as 1.2, run 012 as 1.3 and run 014 as 1.4. These points stay
+thin or unchecked:
 
-- Hold has 54 ps of slack at the fast corner in the functional mode, on the
-  input path from `state_in_tdata[12]` into the state slice's skid entry.
-- Functional setup at slow is +0.840 ns on the base of 1.3, 0.25 ns below
-  release 1.2, with the spare clusters among the lane logic as the likely
-  cause (not isolated). It stays 0.423 ns above the margin kept for later
-  changes.
-- After ECO 1 the nearest free XNOR2 is up to 269 um and the nearest free
-  XOR2 up to 210 um from logic near the level memory, beyond the plan's
-  135 um reach; `make spare-cells-left` reports it and does not judge it.
+- The 140 MHz grade keeps +0.588 ns of setup at slow, 0.171 ns above the
+  margin kept for later changes, set by the SRAM reads (6.8 ns from clock to
+  data at slow). Its flow moved setup by 0.1 to 0.2 ns between runs that
+  differed by a few cells (run 013), so a later rebuild may land lower.
+- Hold has 54 ps of slack in the 120 MHz grade (`state_in_tdata[12]`) and
+  70 ps in the 140 MHz grade (`state_in_tdata[63]`), at the fast corner in
+  the functional mode, on input paths into the state slice's skid entry.
+- The 140 MHz grade's shadow exceptions are proved by simulation of nine
+  frames with every event that could load a shadow with a pair in flight,
+  not by a formal proof. They hold in the functional mode; an at-speed
+  capture test would have to treat those paths as two-cycle too. Synthesis
+  maps those paths for one cycle, since the exceptions moved its mapping of
+  an unrelated squarer.
+- In the 120 MHz grade functional setup at slow is +0.840 ns, 0.25 ns below
+  release 1.2. On the 140 MHz grade the clusters cost 0.05 ns, by taking the
+  room that repair needs beside the tightest paths, which is of the order of
+  the spread between runs; that grade's stage now keeps them off those
+  paths. The 120 MHz grade stays as released.
+- In the 120 MHz grade, after ECO 1 the nearest free XNOR2 is up to 269 um
+  and the nearest free XOR2 up to 210 um from logic near the level memory,
+  beyond the plan's 135 um reach; `make spare-cells-left` reports it there
+  and judges it only on the 140 MHz grade, whose spares cost 1.76% of the
+  core against 1.2%.
+- The power at sensor rate of the 140 MHz grade is an estimate: the paced
+  run's per-pixel part scaled by 149/173.6 and its per-cycle part kept.
 - Spare flops sit outside the scan chains with their clock tied low. A
   change that uses one must clock, reset and stitch it in metal, or the
   design is no longer full scan. ECO 1 uses none.
@@ -198,13 +257,13 @@ run 007 released it as 1.0, run 008 as 1.1, run 010 as 1.2 and run 012 as
 | `rtl/` | SystemVerilog, one module per file; `parrotlet_hdr.sv` is the top |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `tb/` | self-checking top-level testbench and its runs (`tb/README.rst`) |
-| `tests/cases/` | stimulus and expected results written by `model/gen_cases.py`, and the bad inputs of the project's own checks |
-| `constraints/` | SDC for the modes `func` and `shift` |
+| `tests/` | stimulus and expected results written by `model/gen_cases.py` and the bad inputs of the project's own checks (`tests/cases/`), and the benches of the scan shift, the reset check and the shadow exceptions |
+| `constraints/` | SDC of the mode `shift`, the template of the mode `func` from which `scripts/grade.py` writes each grade's SDC with its locked clocks, and the 140 MHz grade's shadow exceptions |
 | `flow/` | layout scripts, one per stage, their settings, and the hand-off views |
 | `scripts/` | the project's own checks and analyses (floorplan and scan targets, scan shift simulation, reset check, register file and register-bank gating, gating audit, gate enables, power split, clock tree, supply at the crossings, current density, clock-pin window, scan-enable timing, pictures, report tables) |
-| `views/` | the text views of the current release, generated by `make release-views`, with their manifest |
+| `views/` | the text views of the current release, generated by `make eco-release-views`, with their manifest: the 120 MHz grade's here and the 140 MHz grade's in `views/g140/` |
 | `eco/` | ECO 1: patches to a copy of the frozen sources, the make include that builds the copy, and the metal-only change on the base's routed database (`ghost_inclusive.tcl`) |
-| `signoff/` | sign-off configuration and the specification's locked limits |
+| `signoff/` | sign-off configurations of each grade and its ECO on a common file, and the specification's locked limits of each grade |
 | `doc/` | plan, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
@@ -212,10 +271,15 @@ run 007 released it as 1.0, run 008 as 1.1, run 010 as 1.2 and run 012 as
 ## Building and testing
 
 The tools are described in `tools/README.rst`. Sign-off is the installed
-`signoff` command, which the project needs and configures in
-`signoff/parrotlet_hdr.toml` for the base and `signoff/parrotlet_hdr_eco.toml`
-for ECO 1, both on `signoff/parrotlet_hdr_common.toml`; only its SIGNOFF PASS
-counts as signed off.
+`signoff` command, which the project needs and configures for each grade
+and its ECO: `signoff/parrotlet_hdr.toml` and `signoff/parrotlet_hdr_eco.toml`
+for the 120 MHz grade, `signoff/parrotlet_hdr_140.toml` and
+`signoff/parrotlet_hdr_140_eco.toml` for the 140 MHz grade, each on its
+grade's file with the locked limits and on `signoff/parrotlet_hdr_common.toml`,
+which holds no limits. Only its SIGNOFF PASS counts as signed off.
+
+Every target builds the 120 MHz grade in `build/` unless `GRADE=140` is
+given, which builds the 140 MHz grade in `build/g140/` (`flow/grades.mk`).
 
 The test command, which CI runs through `.ci/run`:
 
@@ -227,28 +291,37 @@ It runs the model's unit tests; the sign-off command's lock, design, bench,
 coverage and mutant checks (`make signoff-bench`, `--only
 lock,design,bench,coverage,mutants`); the patched model's tests and the lock,
 design and bench checks of ECO 1 on its patched copy (`make eco-model-test`,
-`make eco-bench`, with `signoff/parrotlet_hdr_eco.toml`); and the flow
-through placement with equivalence of the synthesized and placed netlists,
-the constraint checks, the floorplan check and its two bad inputs, the
-early sign-off, and the spares' reach on the placed design with its bad
-input.
+`make eco-bench`, with `signoff/parrotlet_hdr_eco.toml`); the assertion bench
+of the shadow exceptions with its two bad inputs (`make shadow-hold
+shadow-hold-bad`); the pin comparison's bad inputs (`make grade-pins-bad`);
+and the flow through placement with equivalence of the synthesized and
+placed netlists, the constraint checks, the floorplan check and its two bad
+inputs, the early sign-off, and the spares' reach on the placed design with
+its bad input. The bench checks and the flow through placement then run
+again for the 140 MHz grade.
 
-`make signoff` builds the design from the RTL to GDS, runs the whole
-sign-off and then the project's own checks, each with its bad input, and
-then makes ECO 1 on the base and signs it off with its own checks (`make
-eco-signoff`); it took 79 minutes on 4 threads in run 012. `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv` in a run of its own, and `SIGNOFF_FLAGS=--release` judges
-the release bars.
+`make signoff` builds both grades from the RTL to GDS side by side, and for
+each runs the whole sign-off, the project's own checks, each with its bad
+input, and then makes ECO 1 on the base and signs it off with its own checks
+(`make GRADE=N grade-signoff` for one grade, whose log goes to
+`build/signoff-grade-N.log`). It then holds the two grades' committed views
+pin-compatible and the 140 MHz grade's synthesized area to the 120 MHz
+grade's. It took @RTIME@ minutes on 4 threads a grade in run 014.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in a run of its own, and
+`SIGNOFF_FLAGS=--release` judges the release bars.
 Other targets: `make model` regenerates the cases, `make place` runs the flow
 to detailed placement, `make handoff` writes and checks the views for the SoC,
 `make integration-trial` routes a top that holds the block's abstract alone,
 `make picture-routed` draws the routed layout, `make picture-units` draws
 the routed cells by unit, `make power-split` measures the power of the
-workload and paced runs by class and unit, `make gating-audit` counts the
-clock pulses and SRAM enables that load nothing a later output uses, `make
-clock-tree-report` gives the trees per corner, `make spare-cells` checks the
-spares' reach, `make picture-paths` draws the 100 worst setup paths over the
-routed layout, `make grade-pins` holds the 140 MHz grade's LEF and pin order
-to those of the 120 MHz grade in `views/`, `make eco-copy`, `make eco-synth`, `make eco-gds` and `make
+workload and paced runs by class and unit, `make power-sensor-rate`
+estimates the power at sensor rate from the paced run, `make gating-audit`
+counts the clock pulses and SRAM enables that load nothing a later output
+uses, `make clock-tree-report` gives the trees per corner, `make
+spare-cells` checks the spares' reach, `make picture-paths` draws the 100
+worst setup paths over the routed layout, `make grade-pins` holds the
+140 MHz grade's LEF and pin order to those of the 120 MHz grade,
+`make grade-budget` times a 120 MHz layout at the 140 MHz clocks by class
+of path, `make eco-copy`, `make eco-synth`, `make eco-gds` and `make
 eco-paths` build and time ECO 1, and `make eco-release-views` copies the
-text views of the checked ECO build into `views/`.
+text views of the checked ECO build into the grade's folder of `views/`.
