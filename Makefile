@@ -305,9 +305,8 @@ ci:
 	$(MAKE) eco-bench
 	$(MAKE) grade-pins-bad
 	$(MAKE) ci-flow
-	# the 140 MHz grade's make sets its own flow folder
-	env -u FLOW_DIR $(MAKE) GRADE=140 signoff-bench
-	env -u FLOW_DIR $(MAKE) GRADE=140 ci-flow
+	$(GRADE_MAKE) GRADE=140 signoff-bench
+	$(GRADE_MAKE) GRADE=140 ci-flow
 
 # SIGN-OFF
 # Both grades are signed off side by side, each with its ECO, after the
@@ -320,15 +319,13 @@ signoff:
 	status=0; \
 	$(MAKE) -j 2 $(GRADES:%=signoff-grade-%) || status=1; \
 	$(MAKE) grade-pins || status=1; \
-	env -u FLOW_DIR $(MAKE) GRADE=140 grade-area grade-area-bad || status=1; \
+	$(GRADE_MAKE) GRADE=140 grade-area grade-area-bad || status=1; \
 	exit $$status
 
-# A grade's run has a make of its own, one step at a time. The flow folder
-# that this make exports is the default grade's, so the grade's make starts
-# without it and sets its own.
+# A grade's run has a make of its own, one step at a time.
 signoff-grade-%:
 	mkdir -p build
-	env -u FLOW_DIR $(MAKE) -j 1 GRADE=$* grade-signoff > build/signoff-grade-$*.log 2>&1; status=$$?; \
+	$(GRADE_MAKE) -j 1 GRADE=$* grade-signoff > build/signoff-grade-$*.log 2>&1; status=$$?; \
 	cat build/signoff-grade-$*.log; echo "grade $*: make grade-signoff exited with $$status"; exit $$status
 
 # One grade: the whole sign-off of the routed design, then the project's own

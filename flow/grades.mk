@@ -64,6 +64,10 @@ $(GRADE_DESIGN): design.json $(GRADE_LIMITS) scripts/grade.py
 	python3 scripts/grade.py design --limits $(GRADE_LIMITS) --sdc $(FUNC_SDC) --design $< --out $@
 endif
 
+# A make of another grade starts without the flow folders that this make
+# exports, which are this grade's, and sets its own.
+GRADE_MAKE = env -u FLOW_DIR -u BACKEND_START $(MAKE)
+
 # Every stage key reads the grade's constraints, so they are written first.
 FORCE: $(FUNC_SDC) $(SYNTH_SDC) $(GRADE_DESIGN)
 
