@@ -176,6 +176,13 @@ thin or unchecked:
   core against 1.2%.
 - The power at sensor rate of the 140 MHz grade is an estimate: the paced
   run's per-pixel part scaled by 149/173.6 and its per-cycle part kept.
+- ECO 1's rerouted nets: `make eco-nets` compares every net of the base's
+  and the ECO's final DEF. On the 140 MHz grade it finds the sign-off's 59,
+  the script's 58 and one neighbour whose Metal3 the router moved by one
+  track. On release 1.3's ECO it finds 61, the script's 54 and seven
+  neighbours whose wiring the router changed, a clock net among them, where
+  the sign-off gives 54 and run 011 had read its 54 as the script's nets
+  alone (run 013).
 - Spare flops sit outside the scan chains with their clock tied low. A
   change that uses one must clock, reset and stitch it in metal, or the
   design is no longer full scan. ECO 1 uses none.
