@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 014
+     - Start another grade's make without both flow paths that the calling make exports (62c7002)
+     - GDS of both grades and both ECOs, four sign-offs under the release bars and every project check from a clean checkout, SIGNOFF PASS for all four
+     - 0.840 (120 MHz), 0.588 (140 MHz); ECOs 0.842, 0.589
+     - 0.000
+     - 0.054 (120 MHz), 0.070 (140 MHz)
+     - 0
+     - 0
+     - 3.001
+     - release 1.4: 120 MHz 40.793 mW, 140 MHz 47.812 mW after ECO 1
    * - 013
      - Commit the 140 MHz grade's hand-off views after ECO 1 in views/g140 (011cb3a)
      - GDS of the 140 MHz grade and of ECO 1 on it, both sign-offs with ``--record`` and every project check; six attempts before it

@@ -17,14 +17,17 @@ the north edge, level memory at the north-east corner, streams on the south
 edge, register bus and scan on the west edge), drawn by `make picture-routed`
 in run 012.*
 
-**Release 1.4** adds a
-140 MHz speed grade of the frozen RTL in the same outline, pins and pin
-order, and makes ECO 1 on it in metal, so the SoC can take either grade in
-the same place (*Parrotlet-HDR integration notes*, Speed grades). `make
-signoff SIGNOFF_FLAGS=--release` from a clean checkout of that commit built
-both grades and both ECOs and gave SIGNOFF PASS for all four
-configurations, `parrotlet_hdr`, `parrotlet_hdr-eco`, `parrotlet_hdr-140`
-and `parrotlet_hdr-140-eco`, with every project check (run 014). The 120 MHz grade is release 1.3's, rebuilt byte for byte.
+**Release 1.4** is commit 62c7002 (*Start another grade's make without both
+flow paths that the calling make exports, ...*). It adds a 140 MHz speed
+grade of the frozen RTL in the same outline, pins and pin order, and makes
+ECO 1 on it in metal, so the SoC can take either grade in the same place
+(*Parrotlet-HDR integration notes*, Speed grades). `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of that commit built both
+grades and both ECOs and gave SIGNOFF PASS for all four configurations,
+`parrotlet_hdr`, `parrotlet_hdr-eco`, `parrotlet_hdr-140` and
+`parrotlet_hdr-140-eco`, each with LOCK PASS, and every project check, in
+55 minutes (run 014). The 120 MHz grade is release 1.3's layout, rebuilt
+byte for byte, and both grades' release manifests repeat line for line.
 
 | figure | 120 MHz grade (release 1.3) | 140 MHz grade |
 |---|---|---|
@@ -37,8 +40,9 @@ and `parrotlet_hdr-140-eco`, with every project check (run 014). The 120 MHz gra
 | spare cells | 2,926 in 133 clusters | 4,363 in 193 clusters |
 | ECO 1: spares used / nets rerouted | 22 / 54 | 22 / 59 |
 
-Figures are those of the designs after ECO 1 (run 013, recorded on the same
-layouts), with the cell count of the base.
+Figures are those of the designs after ECO 1 (run 014; run 013 recorded
+the 140 MHz grade on the same layout), with the cell count of the base. The
+ECO's nets are the sign-off's count; `make eco-nets` finds 61 and 59 (Status).
 
 - At 140 MHz the paced run (613 idle cycles in every 1,000 pairs) sends
   173.6 Mpixel/s, faster than the sensor's 149 Mpixel/s. It still leaves at
@@ -119,8 +123,8 @@ listed under Status.
 
 ### 140 MHz grade
 
-Figures come from run 013 for the design after ECO 1, with its base where
-it differs.
+Figures come from run 014 (release 1.4) for the design after ECO 1, with
+its base where it differs; run 013 recorded them on the same layout.
 
 | target | specification | measured | by |
 |---|---|---|---|
@@ -312,7 +316,7 @@ input, and then makes ECO 1 on the base and signs it off with its own checks
 (`make GRADE=N grade-signoff` for one grade, whose log goes to
 `build/signoff-grade-N.log`). It then holds the two grades' committed views
 pin-compatible and the 140 MHz grade's synthesized area to the 120 MHz
-grade's. A grade took 87 minutes on 4 threads in run 013.
+grade's. It took 55 minutes in run 014, with 4 threads a grade.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in a run of its own, and
 `SIGNOFF_FLAGS=--release` judges the release bars.
 Other targets: `make model` regenerates the cases, `make place` runs the flow
