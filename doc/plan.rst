@@ -1779,6 +1779,190 @@ first table is closed by synthesis at the grade's clocks and the SRAM clock
 lead, and the shadow exceptions add margin on the gain and threshold paths.
 No RTL change is needed.
 
+Compact derivative
+------------------
+
+The compact derivative is the 120 MHz grade built in a smaller outline, for
+an SoC floorplan with less room. The RTL, the bench and its cases, the
+clocks, the port budgets, the modes and the pin order stay those of the
+120 MHz grade. Its limits add three goals to that grade's: setup at slow of
++0.417 ns or more (the kept margin), workload power of at most 40.8 mW, and
+its own die area.
+
+* The outline is 1,989.60 by 1,243.62 um (1.6:1, 2,474,306 um2, 19.6% below
+  the frozen outline). The core keeps the margins of 10.08 and 11.34 um, so
+  it is 1,969.44 by 1,220.94 um, 4,103 sites by 323 rows.
+* The starting utilization counts the synthesized cells at their scan
+  twins' area and the macros, over the core. The 120 MHz netlist gives
+  501,417 + 71,400 + 980,334 um2 over 2,404,568 um2, or 64.6%. The floorplan
+  stage holds this derivative to 65% +- 1 point.
+* Pins stay on the same edges in the same order: the streams on the south
+  edge in the hub's order, the register bus, clocks, resets and scan on the
+  west edge below the strips. No pin goes north or east.
+
+The figures below were measured on the routed 120 MHz grade of release 1.4
+(the same netlist) and scaled to the new outline. The channel and mouth
+counts take every cell between the two pin edges of a pair and every net
+with one pin on a pair or in its channel and another south of the strips.
+
+North edge
+~~~~~~~~~~
+
+Release 1.4's north row holds three pairs of 2 x 191.34 + 150 = 532.68 um,
+two gaps of 20 um and the unrotated level memory of 416.64 um, with halos
+about 2,075 um. That is 105 um more than the new core. With the level memory
+left in the row, each channel could be at most about 115 um wide.
+
+The channels were sized from their own contents. Each holds about 130 SRAM
+capture flops, 6 to 44 output registers, about 400 tie cells for the macros'
+test pins, and buffers and lane logic that the placer puts there. The
+macros face each channel with 696 pins, of which 282 are driven (128 data
+in, 128 data out, 18 address, 8 control). The mouth is where the channel's
+wiring turns south into the lanes. Metal2 and Metal4 carry it, and with the
+router's capacity adjustments (0.65 and 0.15) they give 2.50 usable vertical
+tracks per um of width.
+
+.. list-table:: Line channels, measured on the 120 MHz grade of release 1.4
+   :header-rows: 1
+
+   * - channel
+     - cells (flops)
+     - cell area
+     - fill at 150 um
+     - nets through the mouth (clock)
+     - mouth demand at 150 um
+     - width for 70% of the tracks
+     - mouth demand at 115 um
+   * - X
+     - 1,105 (204)
+     - 20,350 um2
+     - 20.0%
+     - 191 (20)
+     - 51%
+     - 109 um
+     - 66%
+   * - Z
+     - 1,299 (240)
+     - 24,168 um2
+     - 23.7%
+     - 208 (24)
+     - 55%
+     - 119 um
+     - 72%
+   * - Y
+     - 1,420 (276)
+     - 26,991 um2
+     - 26.5%
+     - 156 (10)
+     - 42%
+     - 89 um
+     - 54%
+
+The channels' cells would fit 115 um (27 to 36% fill), but the Z mouth would
+then need 72% of its vertical tracks for the nets that leave it, before any
+cell of the lanes that the placer spills into the channel adds its own. We
+keep the 150 um channels, which every release so far has routed, and move
+the level memory instead.
+
+Level memory
+~~~~~~~~~~~~
+
+The level memory has 67 driven nets on 109 pins along 410 um of its pin
+edge. Its write data comes from its own level registers, which the lanes'
+front halves feed on a few bits from about 1,000 um away. Its read data goes
+to 32 capture registers and on to the window sums, which stood in the Y
+channel of release 1.4 and feed the back halves' ghost flags. Its logic is
+302 cells (7,189 um2). So it belongs at the east end of the row, next to the
+Y pair and above the back halves.
+
+* Rotated (``MXR90``), it stands 191.34 um wide and 416.64 um tall, flush
+  with the core's north-east corner, with its pins facing west.
+* Between its pin edge and the back of the Y pair's east macro lies a
+  channel of its own, 140.34 um wide, which holds the capture registers and
+  window sums and opens south into the back halves at y = 802.7 um.
+* The X pair stands on the core's west edge. The row is then
+  3 x 532.68 + 2 x 20 + 140.34 + 191.34 um and fills the core to the
+  site grid. A column west of the X pair would be narrower than the 14 um
+  row that gets tap cells, and the register bank and the west pins sit
+  below the strips anyway.
+* Placing the memory unrotated below the strips instead would take
+  437 x 211 um of the lanes' band (11% of it) between the back halves and
+  their output pins.
+
+Lanes
+~~~~~
+
+The strips' halo ends at y = 436.04 um, so the lanes get a band 424.7 um
+high across the core (836,400 um2), against about 580 um in the frozen
+outline. South of the level memory another 74,000 um2 opens down to the band.
+
+.. list-table:: Cells below the strips, 120 MHz grade of release 1.4
+   :header-rows: 1
+
+   * - cells
+     - area
+     - share of the band
+     - share of the band and the area south of the level memory
+   * - all, without filler and decap
+     - 572,757 um2
+     - 68.5%
+     - 62.9%
+   * - without release 1.3's spares
+     - 538,922 um2
+     - 64.4%
+     - 59.2%
+
+The lanes take 384,150 um2 of this (front halves 67,739 and 67,419, back
+halves 124,568 and 124,424), the noise table 68,399, the stream slices 30,466
+and the register bank and shadows 22,829. At the placement density of 0.62
+the band holds about 519,000 um2, so the placer moves some 50,000 to
+90,000 um2 of cells into the channels and under the level memory. Those cells
+must not crowd the mouths, which the mouth blockages keep half empty.
+
+Pins, straps and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen outline
+     - compact derivative
+   * - south pins, 40 um free at each end
+     - 180 at 11.953 um
+     - 180 at 10.668 um
+   * - west pins, from 40 um to 40 um below the strips' halo
+     - 134 at 3.757 um
+     - 134 at 2.677 um
+   * - TopMetal1 straps, 2.2 um, 75.6 um a net, first VSS 37.8 um from the
+       core's west edge
+     - 29 a net
+     - 26 a net
+   * - SoC crossings on TopMetal2 at 400 um, a strap
+     - 3 or 4
+     - 3
+
+Both pin pitches stay far above the track pitches (0.48 and 0.42 um). The
+straps keep their width, pitch and offset from the core's west edge, so the
+SoC's TopMetal2 crossings, which the integration notes place by that offset,
+land on them as on the grades. The rotated level memory's Metal4 bars run
+east-west under the straps, so the straps join them by via stacks as they
+join the line macros, and the Metal5 stripes that the unrotated memory needs
+are not drawn.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative takes the 140 MHz grade's spare plan: clusters kept clear of
+the tightest paths, every row that repair may fill covered, and a reserve
+where ECO 1 draws, so that the reach after ECO 1 is judged. Scaled from that
+grade (4,363 cells in 193 clusters on 1.76% of its core) the plan gives
+3,500 to 4,000 cells in 155 to 176 clusters, 1.8 to 2.0% of the core, with
+the lower figure for clusters in proportion to the core and the higher for
+the logic clusters kept and the reach clusters scaled to the open rows.
+Spares are placed after global placement, so they are not in the
+floorplan's 64.6% and add 1.8 to 2.0 points after it.
+
 Size
 ----
 
