@@ -254,26 +254,36 @@ route-trial: $(PLACED_DIR)/placed.odb
 	cat $(ROUTE_TRIAL_DIR)/summary.rpt
 
 # FLOORPLAN AND SCAN TARGETS
-check-floorplan: $(PLACED_DIR)/placed.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DIR)/placed.def --start $(GRID_DIR)/grid.def \
-	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS)
+# The check reads the targets and macro places that the floorplan stage
+# resolved for this variant from its report.
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --report $(FLOORPLAN_DIR)/floorplan.rpt \
+                  --lef $(TECH_LEF) $(CELL_LEFS)
 
-# The check must fail on a placed design that breaks the targets.
-check-floorplan-bad:
-	mkdir -p $(FLOW_DIR)
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
-	  --lef $(TECH_LEF) $(CELL_LEFS) > $(FLOW_DIR)/floorplan_bad.log 2>&1
+check-floorplan: $(PLACED_DIR)/placed.odb
+	$(FLOORPLAN_CHECK) --def $(PLACED_DIR)/placed.def --start $(GRID_DIR)/grid.def
+
+# The check must fail on a placed design that breaks the targets, and on
+# this variant's placed design with the level memory moved 40 um west.
+FLOORPLAN_MOVED_MACRO := u_level_memory.u_sram.u_macro
+
+check-floorplan-bad: $(PLACED_DIR)/placed.odb
+	! $(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad.def > $(FLOW_DIR)/floorplan_bad.log 2>&1
 	cat $(FLOW_DIR)/floorplan_bad.log
 	grep -q "FAIL pin_sides" $(FLOW_DIR)/floorplan_bad.log
 	grep -q "FAIL macro_orientation" $(FLOW_DIR)/floorplan_bad.log
 	grep -q "FAIL scan_flops" $(FLOW_DIR)/floorplan_bad.log
+	python3 scripts/move_macro.py --def $(PLACED_DIR)/placed.def --macro $(FLOORPLAN_MOVED_MACRO) --dx -40 \
+	  --out $(FLOW_DIR)/floorplan_moved.def
+	! $(FLOORPLAN_CHECK) --def $(FLOW_DIR)/floorplan_moved.def --start $(GRID_DIR)/grid.def > $(FLOW_DIR)/floorplan_moved.log 2>&1
+	cat $(FLOW_DIR)/floorplan_moved.log
+	grep -qF "FAIL macro_orientation: $(FLOORPLAN_MOVED_MACRO) stands at" $(FLOW_DIR)/floorplan_moved.log
 
 # The floorplan must stop on an outline that leaves the starting utilization.
 check-outline-bad: $(SYNTH_DIR)/synth.v
-	! FLOORPLAN_EDIT=tests/cases/floorplan_outline_small.tcl \
+	! FLOORPLAN_EDIT=$(GRADE_OUTLINE_BAD) \
 	  $(call run_pnr,flow/floorplan.tcl,$(FLOW_DIR)/outline_bad.log)
 	grep "starting utilization" $(FLOW_DIR)/outline_bad.log
-	grep -q "utilization .* is outside 52 % +- 1 points" $(FLOW_DIR)/outline_bad.log
+	grep -q "utilization .* is outside $(GRADE_UTILIZATION_PCT) % +- 1 points" $(FLOW_DIR)/outline_bad.log
 
 # SIGN-OFF
 # Every run writes to a folder of its own, which the command empties first.
@@ -307,6 +317,7 @@ ci:
 	$(MAKE) ci-flow
 	$(GRADE_MAKE) GRADE=140 signoff-bench
 	$(GRADE_MAKE) GRADE=140 ci-flow
+	$(GRADE_MAKE) GRADE=compact ci-flow
 
 # SIGN-OFF
 # Both grades are signed off side by side, each with its ECO, after the
@@ -317,7 +328,7 @@ ci:
 signoff:
 	$(MAKE) eco-copy
 	status=0; \
-	$(MAKE) -j 2 $(GRADES:%=signoff-grade-%) || status=1; \
+	$(MAKE) -j 3 $(GRADES:%=signoff-grade-%) || status=1; \
 	$(MAKE) grade-pins || status=1; \
 	$(GRADE_MAKE) GRADE=140 grade-area grade-area-bad || status=1; \
 	exit $$status
@@ -348,8 +359,7 @@ SIGNOFF_FLAGS ?=
 grade-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	python3 scripts/check_floorplan.py --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def \
-	  --settings flow/settings.tcl --lef $(TECH_LEF) $(CELL_LEFS) || status=1; \
+	$(FLOORPLAN_CHECK) --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def || status=1; \
 	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \
 	$(MAKE) xcheck xcheck-bad || status=1; \
 	$(MAKE) clock-report || status=1; \

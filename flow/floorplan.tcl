@@ -126,14 +126,22 @@ set level_height [microns [$level_proto getHeight]]
 
 # The three pairs and the level memory share the north edge. What is left of
 # its width is split between the west edge, where the register bank sits, and
-# the gap west of the level memory.
+# the gap west of the level memory, or all goes to that gap when the pairs
+# start at the core's west edge. A rotated level memory takes its height of
+# the row.
+set level_rotated [expr {$level_orientation in {R90 R270 MXR90 MYR90}}]
+set level_row_width [expr {$level_rotated ? $level_height : $level_width}]
 set pair_width [expr {2.0 * $line_width + $line_channel}]
-set spare [expr {$core_width - 3.0 * $pair_width - 2.0 * $pair_gap - $level_width}]
+set spare [expr {$core_width - 3.0 * $pair_width - 2.0 * $pair_gap - $level_row_width}]
 if {$spare < 2.0 * $macro_halo} {
   error "floorplan: the north edge is [format %.1f [expr {2.0 * $macro_halo - $spare}]] um short for the macros"
 }
 set line_y [snap [expr {$core_top - $line_height}] $core_bottom $row_height]
-set x [snap [expr {$core_left + $spare / 2.0}] $core_left $site_width]
+if {$north_row_start eq "west"} {
+  set x $core_left
+} else {
+  set x [snap [expr {$core_left + $spare / 2.0}] $core_left $site_width]
+}
 
 set channels {}
 foreach {part wrappers} $line_pairs {
@@ -151,11 +159,17 @@ foreach {part wrappers} $line_pairs {
   set x [snap [expr {$east_x + $line_width + $pair_gap}] $core_left $site_width]
 }
 
-# The level memory stays unrotated in the north-east corner, pins facing south.
+# The level memory stands in the north-east corner.
 set level [find_macro $level_wrapper $level_master]
-set level_x [snap [expr {$core_right - $level_width}] $core_left $site_width]
-set level_y [snap [expr {$core_top - $level_height}] $core_bottom $row_height]
-place_macro_at $level $level_x $level_y R0
+if {$level_rotated} {
+  set level_x [snap [expr {$core_right - $level_height}] $core_left $site_width]
+  set level_y [snap [expr {$core_top - $level_width}] $core_bottom $row_height]
+} else {
+  set level_x [snap [expr {$core_right - $level_width}] $core_left $site_width]
+  set level_y [snap [expr {$core_top - $level_height}] $core_bottom $row_height]
+}
+place_macro_at $level $level_x $level_y $level_orientation
+set level_channel [expr {$level_x - [lindex $channels end] - $line_width}]
 
 set placed_macros 0
 foreach inst [$block getInsts] {
@@ -173,7 +187,7 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # The channels carry most of the lane wiring out to the south, so their
 # mouths are only half filled with cells.
 foreach {part left right} $channels {
-  create_blockage -region [list $left [expr {$line_y - $mouth_depth}] $right [expr {$line_y + $mouth_depth}]] \
+  create_blockage -region [list $left [expr {$line_y - $mouth_depth}] $right [expr {$line_y + $mouth_reach}]] \
     -max_density $mouth_density
 }
 
@@ -263,6 +277,26 @@ puts $report [format "core                %10.2f x %.2f um, %.1f um2" $core_widt
 puts $report [format "utilization         %10.1f %%" [expr {100.0 * $utilization}]]
 puts $report [format "south pins          %10d" [llength $south]]
 puts $report [format "west pins           %10d" [llength $west]]
+
+# The floorplan check reads the resolved targets and places from here.
+proc pin_edge {orientation} {
+  dict get {R0 south MX north MY south R180 north R90 east MXR90 west R270 west MYR90 east} $orientation
+}
+puts $report [format "target utilization  %10.1f %% +- %.1f points" [expr {100.0 * $core_utilization}] [expr {100.0 * $utilization_tolerance}]]
+puts $report [format "aspect ratio        %10.2f" $aspect_ratio]
+puts $report [format "line channel        %10.2f um" $line_channel]
+puts $report [format "pair gap            %10.2f um" $pair_gap]
+puts $report [format "level channel       %10.2f um" $level_channel]
+puts $report [format "macro halo          %10.2f um" $macro_halo]
+puts $report [format "mouth density       %10d %%" $mouth_density]
+puts $report [format "mouth blockage      %10.2f um below, %.2f um up the channel" $mouth_depth $mouth_reach]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  puts $report [format "macro %s %s %.3f %.3f %.3f %.3f %s pins %s" [string map {\\ ""} [$inst getName]] \
+    [[$inst getMaster] getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]] \
+    [$inst getOrient] [pin_edge [$inst getOrient]]]
+}
 close $report
 
 write_db $out_dir/floorplan.odb

@@ -1,12 +1,18 @@
-# SPEED GRADES
-# The frozen RTL, outline, pins and pin order are built at two core clocks:
-# make GRADE=120 (the default) and make GRADE=140. The 120 MHz grade builds in
-# build/ as every earlier release did, the 140 MHz grade in build/g140/. Each
-# grade's functional constraints are written from the one constraint source
-# with the clocks of that grade's locked limits, and a grade may append
-# exceptions of its own. Shift mode is the same for both grades.
+# VARIANTS
+# The frozen RTL is built in three variants: the 120 MHz grade (GRADE=120, the
+# default), the 140 MHz grade (GRADE=140) in the same outline and pins, and
+# the compact derivative of the 120 MHz grade (GRADE=compact, or
+# VARIANT=compact) in a smaller outline with the same pins on the same edges.
+# The 120 MHz grade builds in build/ as every earlier release did, the others
+# in build/g140/ and build/compact/. Each variant's functional constraints are
+# written from the one constraint source with the clocks of its locked
+# limits, and a variant may append exceptions of its own. Shift mode is the
+# same for all three.
+ifdef VARIANT
+GRADE := $(VARIANT)
+endif
 GRADE  ?= 120
-GRADES := 120 140
+GRADES := 120 140 compact
 
 ifeq ($(GRADE),120)
 GRADE_BUILD            := build
@@ -18,6 +24,9 @@ GRADE_ECO_PACED_CONFIG := signoff/parrotlet_hdr_eco_paced.toml
 GRADE_DESIGN           := design.json
 GRADE_SDC_APPEND       :=
 GRADE_VIEWS            := views
+GRADE_CLOCKS           := 120
+GRADE_UTILIZATION_PCT  := 52
+GRADE_OUTLINE_BAD      := tests/cases/floorplan_outline_small.tcl
 GRADE_WORKLOAD_TARGET_MW := 50.0
 # the sensor-rate run's power target, release 1.1's 45.822 mW less 20 % (run 009)
 GRADE_PACED_TARGET_MW  := 36.657
@@ -31,9 +40,32 @@ GRADE_ECO_PACED_CONFIG := signoff/parrotlet_hdr_140_eco_paced.toml
 GRADE_DESIGN           := $(GRADE_BUILD)/design.json
 GRADE_SDC_APPEND       := constraints/parrotlet_hdr_func_shadows.sdc
 GRADE_VIEWS            := views/g140
+GRADE_CLOCKS           := 140
+GRADE_UTILIZATION_PCT  := 52
+GRADE_OUTLINE_BAD      := tests/cases/floorplan_outline_small.tcl
 GRADE_WORKLOAD_TARGET_MW := 50.4
 # the same energy per paced run as the 120 MHz grade's bar: 36.66 x 8.333 / 7.142
 GRADE_PACED_TARGET_MW  := 42.8
+else ifeq ($(GRADE),compact)
+GRADE_BUILD            := build/compact
+GRADE_LIMITS           := signoff/parrotlet_hdr_compact.limits.toml
+GRADE_CONFIG           := signoff/parrotlet_hdr_compact.toml
+GRADE_PACED_CONFIG     := signoff/parrotlet_hdr_compact_paced.toml
+GRADE_ECO_CONFIG       := signoff/parrotlet_hdr_compact_eco.toml
+GRADE_ECO_PACED_CONFIG := signoff/parrotlet_hdr_compact_eco_paced.toml
+GRADE_DESIGN           := design.json
+GRADE_SDC_APPEND       :=
+GRADE_VIEWS            := views/compact
+GRADE_CLOCKS           := 120
+GRADE_UTILIZATION_PCT  := 65
+GRADE_OUTLINE_BAD      := tests/cases/floorplan_outline_small_compact.tcl
+# the 120 MHz grade's workload and paced figures after ECO 1 (run 014)
+GRADE_WORKLOAD_TARGET_MW := 40.8
+GRADE_PACED_TARGET_MW  := 30.23
+# A metal ECO here holds the clock nets while it reroutes, and its reach
+# after the ECO is judged.
+ECO_HOLD_CLOCKS        := 1
+ECO_CLOCKS_JUDGED      := 1
 else
 $(error GRADE is one of $(GRADES))
 endif
@@ -64,9 +96,9 @@ $(GRADE_DESIGN): design.json $(GRADE_LIMITS) scripts/grade.py
 	python3 scripts/grade.py design --limits $(GRADE_LIMITS) --sdc $(FUNC_SDC) --design $< --out $@
 endif
 
-# A make of another grade starts without the flow folders that this make
-# exports, which are this grade's, and sets its own.
-GRADE_MAKE = env -u FLOW_DIR -u BACKEND_START $(MAKE)
+# A make of another variant starts without the flow folders that this make
+# exports, which are this variant's, and sets its own.
+GRADE_MAKE = env -u FLOW_DIR -u BACKEND_START $(MAKE) VARIANT=
 
 # Every stage key reads the grade's constraints, so they are written first.
 FORCE: $(FUNC_SDC) $(SYNTH_SDC) $(GRADE_DESIGN)

@@ -28,14 +28,24 @@ define_pdn_grid -name line_macros -macro -cells $line_master -grid_over_boundary
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid line_macros -layers {Metal4 TopMetal1}
 
-# The level memory is unrotated, so its Metal4 bars run north-south like the
-# straps and never cross them. Metal5 stripes cross the bars and meet the
-# core straps above.
+# An unrotated level memory's Metal4 bars run north-south like the straps and
+# never cross them, so Metal5 stripes cross the bars and meet the core straps
+# above. A rotated one is joined as the line macros are.
+set level_rotated 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $level_master && [$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    set level_rotated 1
+  }
+}
 define_pdn_grid -name level_memory -macro -cells $level_master -grid_over_boundary \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid level_memory -layer Metal5 -width $level_stripe_width -pitch $level_stripe_pitch -offset [expr {$level_stripe_pitch / 2.0}]
-add_pdn_connect -grid level_memory -layers {Metal4 Metal5}
-add_pdn_connect -grid level_memory -layers {Metal5 TopMetal1}
+if {$level_rotated} {
+  add_pdn_connect -grid level_memory -layers {Metal4 TopMetal1}
+} else {
+  add_pdn_stripe -grid level_memory -layer Metal5 -width $level_stripe_width -pitch $level_stripe_pitch -offset [expr {$level_stripe_pitch / 2.0}]
+  add_pdn_connect -grid level_memory -layers {Metal4 Metal5}
+  add_pdn_connect -grid level_memory -layers {Metal5 TopMetal1}
+}
 
 pdngen
 

@@ -27,8 +27,22 @@ set aspect_ratio          1.6    ;# die width over height, long side east-west
 set line_channel          150.0  ;# between the pin edges of a pair, um
 set pair_gap              20.0   ;# between the backs of neighbouring pairs, um
 set macro_halo            10.0   ;# placement keep-out around every macro, um
-set mouth_depth           40.0   ;# partial blockage above and below a channel mouth, um
+set mouth_depth           40.0   ;# partial blockage below a channel mouth, um
+set mouth_reach           40.0   ;# and up into the channel, um
 set mouth_density         50     ;# percent of the mouth the placer may fill
+set north_row_start       centred ;# the pairs take half of what the north row leaves on their west
+set level_orientation     R0     ;# level memory in the north-east corner, pins facing south
+
+# The compact derivative's core is 230 um narrower, so the level memory
+# stands rotated at the east end of the north row with its pins facing west
+# across a channel of its own, and the X pair stands on the core's west edge.
+if {$::env(GRADE) eq "compact"} {
+  set die_area          {0 0 1989.60 1243.62}
+  set core_area         {10.08 11.34 1979.52 1232.28}   ;# 4103 sites by 323 rows
+  set core_utilization  0.65
+  set north_row_start   west
+  set level_orientation MXR90
+}
 
 # Line-window wrappers by word part, west to east. Bank 0 sits on the west
 # side of each channel with its pins facing east, bank 1 mirrors it.
@@ -93,23 +107,25 @@ set spare_tie_fanout    8      ;# the kit's Liberty fanout limit
 set spare_cluster_width 24.0   ;# um, about five rows of cells
 set spare_cluster_rows  5
 
-# The 140 MHz grade keeps its clusters off the cells of its tightest paths.
-set spare_clear_paths    [expr {$::env(GRADE) == 140}]
+# The 140 MHz grade and the compact derivative keep their clusters off the
+# cells of their tightest paths.
+set spare_clear_paths    [expr {$::env(GRADE) in {140 compact}}]
 set spare_path_slack     0.5    ;# setup slack at global placement, ns
 set spare_path_clearance 6.0    ;# kept free of tight cells around a cluster's rows, um
 set spare_shift_limit    20.0   ;# farthest a cluster moves off them, um (Manhattan)
 
-# The 140 MHz grade also covers every place where a later stage may put a
-# cell, sampled on a grid over the rows outside the macros and their halos.
-set spare_cover_rows    [expr {$::env(GRADE) == 140}]
+# They also cover every place where a later stage may put a cell, sampled
+# on a grid over the rows outside the macros and their halos.
+set spare_cover_rows    [expr {$::env(GRADE) in {140 compact}}]
 set spare_sample_pitch  10.0   ;# um
 
 # ECO 1's gates, each taken nearest the centre of its registers. On the
-# 140 MHz grade every cluster that may serve a gate holds one more of its
-# type, so that each cluster keeps its own mix after the ECO. The reset bit
+# 140 MHz grade and the compact derivative every cluster that may serve a
+# gate holds one more of its type, so that each cluster keeps its own mix
+# after the ECO. The reset bit
 # of the bank takes a NOR2 and an inverter or an inverter and a NAND2, by the
 # sense of the bus reset gate, so all three are held for it.
-set spare_reserve_eco    [expr {$::env(GRADE) == 140}]
+set spare_reserve_eco    [expr {$::env(GRADE) in {140 compact}}]
 set spare_reserve_margin 60.0   ;# beyond the nearest cluster, twice the spread, um
 set spare_eco_gates {
   sg13g2_xnor2_1 {u_level_memory.window_sum_r8[0][0] u_shadows.frame_ghost_threshold[0] u_level_memory.ghost_r9[0]}
@@ -162,7 +178,7 @@ set macro_clock_lead   1.0           ;# SRAM clock ahead of its own leaf, ns at 
 # At 140 MHz the SRAM read paths bind (6.8 ns from clock to DOUT at slow),
 # while their input paths keep 0.9 ns, so that grade's SRAMs take their
 # clock straight from the clock pin's net.
-if {$::env(GRADE) == 140} {
+if {$::env(GRADE) eq "140"} {
   set macro_clock_lead 1.3
 }
 set tree_balance_limit 0.08          ;# between the mean register arrivals of the two clocks, ns

@@ -21,7 +21,7 @@ set core_top [microns [$core yMax]]
 # KEEP-OUTS
 # Every macro with its halo, the channels between the pin edges of each line
 # pair down to the foot of the mouth blockage, and a band of the same depth
-# under the level memory's pin edge.
+# along the level memory's pin edge.
 proc macro_of {wrapper} {
   foreach inst [$::block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
@@ -52,9 +52,15 @@ foreach {part wrappers} $line_pairs {
   lappend channels [list $west_x1 [expr {$west_y0 - $mouth_depth}] $east_x0 $core_top]
 }
 set line_channels $channels
-lassign [box_of [macro_of $level_wrapper]] level_x0 level_y0 level_x1 level_y1
-lappend channels [list [expr {$level_x0 - $macro_halo}] [expr {$level_y0 - $macro_halo - $mouth_depth}] \
-                       [expr {$level_x1 + $macro_halo}] $core_top]
+set level [macro_of $level_wrapper]
+lassign [box_of $level] level_x0 level_y0 level_x1 level_y1
+if {[$level getOrient] in {R90 R270 MXR90 MYR90}} {
+  lappend channels [list [expr {$level_x0 - $macro_halo - $mouth_depth}] [expr {$level_y0 - $macro_halo}] \
+                         $level_x0 [expr {$level_y1 + $macro_halo}]]
+} else {
+  lappend channels [list [expr {$level_x0 - $macro_halo}] [expr {$level_y0 - $macro_halo - $mouth_depth}] \
+                         [expr {$level_x1 + $macro_halo}] $core_top]
+}
 set keep_outs [concat $keep_outs $channels]
 
 proc inside {x y box} {

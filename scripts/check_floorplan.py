@@ -44,6 +44,39 @@ def read_settings(path):
     return settings
 
 
+# FLOORPLAN REPORT
+# The floorplan stage writes the targets and macro places that it resolved
+# for the variant it built.
+def read_floorplan_report(path):
+    patterns = {
+        "utilization": r"^target utilization\s+([\d.]+) % \+- ([\d.]+) points$",
+        "aspect_ratio": r"^aspect ratio\s+([\d.]+)$",
+        "line_channel": r"^line channel\s+([\d.]+) um$",
+        "pair_gap": r"^pair gap\s+([\d.]+) um$",
+        "level_channel": r"^level channel\s+(-?[\d.]+) um$",
+        "macro_halo": r"^macro halo\s+([\d.]+) um$",
+        "mouth_density": r"^mouth density\s+(\d+) %$",
+    }
+    report = {"macros": {}}
+    for line in open(path):
+        line = line.rstrip("\n")
+        macro = re.match(r"^macro (\S+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (\S+) pins (\w+)$", line)
+        if macro:
+            name, master, x0, y0, x1, y1, orient, edge = macro.groups()
+            report["macros"][name] = {"master": master, "box": tuple(float(v) for v in (x0, y0, x1, y1)),
+                                      "orient": orient, "edge": edge}
+            continue
+        for key, pattern in patterns.items():
+            found = re.match(pattern, line)
+            if found:
+                report[key] = tuple(float(v) for v in found.groups())
+                break
+    missing = [key for key in patterns if key not in report]
+    if missing or not report["macros"]:
+        raise ValueError(f"{path}: no {', '.join(missing) or 'macro places'} in the floorplan report")
+    return report
+
+
 # LIBRARY VIEWS
 def read_lefs(paths):
     sizes, blocks = {}, set()
@@ -173,10 +206,16 @@ def main():
     parser.add_argument("--def", dest="placed", required=True, help="placed design")
     parser.add_argument("--start", help="design handed to placement (default: the placed one)")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--report", required=True, help="the floorplan stage's report of its resolved targets and places")
     parser.add_argument("--lef", nargs="+", required=True)
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
+    try:
+        resolved = read_floorplan_report(arguments.report)
+    except (OSError, ValueError) as error:
+        print(f"FAIL floorplan report: {error}")
+        return 1
     sizes, blocks = read_lefs(arguments.lef)
     placed = read_def(arguments.placed)
     start = read_def(arguments.start) if arguments.start else placed
@@ -196,17 +235,17 @@ def main():
     cells = [c for c in placed["components"] if c["master"] not in blocks]
 
     # UTILIZATION
-    target = float(settings["core_utilization"]) * 100.0
+    target, tolerance = resolved["utilization"]
     start_core = core_box(start, row_height)
     start_area = (start_core[2] - start_core[0]) * (start_core[3] - start_core[1])
     start_used = 100.0 * area_of(start, sizes) / start_area
     placed_used = 100.0 * area_of(placed, sizes) / ((core[2] - core[0]) * (core[3] - core[1]))
-    checks.result("utilization", abs(start_used - target) <= 1.0,
-                  f"{start_used:.1f}% at the start of placement (target {target:.0f}% +-1), {placed_used:.1f}% placed")
+    checks.result("utilization", abs(start_used - target) <= tolerance,
+                  f"{start_used:.1f}% at the start of placement (target {target:.0f}% +-{tolerance:.0f}), {placed_used:.1f}% placed")
 
     # OUTLINE
     ratio = die_width / die_height
-    wanted = float(settings["aspect_ratio"])
+    wanted = resolved["aspect_ratio"][0]
     checks.result("aspect_ratio", abs(ratio - wanted) <= 0.01 * wanted,
                   f"die {die_width:.2f} x {die_height:.2f} um, {ratio:.3f}:1 (target {wanted}:1, long side east-west)")
 
@@ -223,9 +262,22 @@ def main():
     for macro in line_macros:
         if macro["orient"] not in ROTATED:
             problems.append(f"{macro['name']} is not rotated ({macro['orient']})")
-    for macro in level_macros:
-        if PIN_EDGE.get(macro["orient"]) != "south":
-            problems.append(f"{macro['name']} pins face {PIN_EDGE.get(macro['orient'])} ({macro['orient']})")
+    # Every macro stands where the floorplan put it, with its pins on the
+    # edge that the floorplan gave them.
+    for macro in macros:
+        place = resolved["macros"].get(macro["name"])
+        if place is None:
+            problems.append(f"{macro['name']} is not in the floorplan report")
+            continue
+        placed_box = box(macro, sizes, dbu)
+        if max(abs(a - b) for a, b in zip(placed_box, place["box"])) > 0.01:
+            problems.append(f"{macro['name']} stands at ({placed_box[0]:.2f}, {placed_box[1]:.2f}) um, "
+                            f"the floorplan put it at ({place['box'][0]:.2f}, {place['box'][1]:.2f})")
+        if PIN_EDGE.get(macro["orient"]) != place["edge"]:
+            problems.append(f"{macro['name']} pins face {PIN_EDGE.get(macro['orient'])} ({macro['orient']}), "
+                            f"the floorplan faced them {place['edge']}")
+    for name in sorted(set(resolved["macros"]) - {m["name"] for m in macros}):
+        problems.append(f"{name} of the floorplan report is missing")
 
     # Pairs face each other across their channel, X, Z and Y from west to east.
     pairs = [(part, wrappers.split()) for part, wrappers in re.findall(r"(\w+)\s*\{([^}]*)\}", settings["line_pairs"])]
@@ -236,7 +288,7 @@ def main():
             by_wrapper[wrapper] = found[0]
         else:
             problems.append(f"{wrapper} holds {len(found)} line macros")
-    channel = float(settings["line_channel"])
+    channel = resolved["line_channel"][0]
     lefts = []
     for part, (west_wrapper, east_wrapper) in pairs:
         if west_wrapper not in by_wrapper or east_wrapper not in by_wrapper:
@@ -253,15 +305,25 @@ def main():
         lefts.append(west_box[0])
     if lefts != sorted(lefts):
         problems.append("pairs are not X, Z, Y from west to east")
+    level_channel = resolved["level_channel"][0]
     for macro in level_macros:
         level_box = box(macro, sizes, dbu)
         if core[2] - level_box[2] > 1.0 or core[3] - level_box[3] > 4.0:
             problems.append(f"{macro['name']} is not in the north-east corner")
+        if PIN_EDGE.get(macro["orient"]) == "west" and by_wrapper:
+            gap = level_box[0] - max(box(m, sizes, dbu)[2] for m in by_wrapper.values())
+            if abs(gap - level_channel) > 1.0:
+                problems.append(f"the level memory's channel is {gap:.1f} um (want {level_channel:.1f})")
+        elif PIN_EDGE.get(macro["orient"]) != "south":
+            problems.append(f"{macro['name']} pins face {PIN_EDGE.get(macro['orient'])}, neither south nor west into its channel")
+    level_text = ", ".join(f"level memory pins {PIN_EDGE.get(m['orient'])} in the north-east corner" for m in level_macros)
     checks.result("macro_orientation", not problems,
-                  "; ".join(problems) if problems else "six rotated line macros in facing pairs X, Z, Y, level memory unrotated in the north-east corner")
+                  "; ".join(problems) if problems else
+                  f"six rotated line macros in facing pairs X, Z, Y across {channel:.0f} um channels, {level_text}, "
+                  f"{len(macros)} macros where the floorplan put them")
 
     # KEEP-OUTS
-    halo = float(settings["macro_halo"])
+    halo = resolved["macro_halo"][0]
     problems = []
     for macro in macros:
         if not macro["halo"] or min(macro["halo"]) / dbu < halo - 1e-6:
@@ -279,7 +341,7 @@ def main():
         problems.append(f"{len(intruders)} cells inside a macro halo, such as {intruders[0]}")
     mouths = 0
     for density, x0, y0, x1, y1 in placed["blockages"]:
-        if density <= float(settings["mouth_density"]) and any(
+        if density <= resolved["mouth_density"][0] and any(
                 abs(x0 / dbu - box(by_wrapper[w], sizes, dbu)[2]) < 1.0 for w in [p[1][0] for p in pairs] if w in by_wrapper):
             mouths += 1
     if mouths < len(pairs):

@@ -39,10 +39,10 @@ spare-cells-placed-bad: $(PLACED_DIR)/placed.odb
 	grep -q "^FAIL .* logic cells lie over" $(SPARE_CHECK_DIR)/placed_bad.log
 
 # After a metal-only change: the spares it used and the reach that is left,
-# on the change's own layout. The 140 MHz grade judges that reach. The
-# 120 MHz grade stays as released, whose ECO database leaves XNOR2 269 um
-# away, so it only reports it.
-SPARE_LEFT_JUDGED := $(if $(filter 140,$(GRADE)),yes,)
+# on the change's own layout. The 140 MHz grade and the compact derivative
+# judge that reach. The 120 MHz grade stays as released, whose ECO database
+# leaves XNOR2 269 um away, so it only reports it.
+SPARE_LEFT_JUDGED := $(if $(filter 140 compact,$(GRADE)),yes,)
 SPARE_LEFT_FLAGS  := $(if $(SPARE_LEFT_JUDGED),,--report-only)
 
 spare-cells-left: $(FINAL_DIR)/final.def
