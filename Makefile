@@ -74,6 +74,7 @@ include scripts/gating_audit.mk
 include scripts/picture_macro_supply.mk
 include scripts/spare_cells.mk
 include scripts/grade_pins.mk
+include scripts/variant_pins.mk
 include scripts/grade_area.mk
 include scripts/grade_budget.mk
 include eco/eco.mk

@@ -331,6 +331,11 @@ uses, `make clock-tree-report` gives the trees per corner, `make
 spare-cells` checks the spares' reach, `make picture-paths` draws the 100
 worst setup paths over the routed layout, `make grade-pins` holds the
 140 MHz grade's LEF and pin order to those of the 120 MHz grade,
+`make variant-pins` holds the compact derivative's views in `views/compact/`
+to the 120 MHz grade's pins, edges, pin order and supply straps in the
+derivative's own outline, and `make variant-pins-bad` runs it on its bad
+inputs (`VARIANT_PINS_LEF`, `VARIANT_PINS_ORDER`, `VARIANT_PINS_SIZE` and
+`VARIANT_PINS_CORE_WEST` point both at other views),
 `make grade-budget` times a 120 MHz layout at the 140 MHz clocks by class
 of path, `make eco-copy`, `make eco-synth`, `make eco-gds` and `make
 eco-paths` build and time ECO 1, and `make eco-release-views` copies the
