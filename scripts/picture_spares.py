@@ -18,6 +18,7 @@ USED_COLOUR = 0xe01010
 WIRE_COLOUR = 0x109040
 SKIPPED_MASTER = re.compile(r"_(fill|decap)")
 LEGEND_ROW = 80.0   # um
+LEGEND_CHARACTER = 21.0   # um, the font's advance at the legend's size
 
 
 def cluster_of(name, prefix):
@@ -58,8 +59,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--prefix", default="spare")
-    parser.add_argument("--eco-report", help="the ECO's report: its spares in use are drawn in red, its rerouted nets in green")
-    parser.add_argument("--eco-def", help="the ECO's routed DEF, for the rerouted wires")
+    parser.add_argument("--eco-report", help="the ECO's report: its spares in use are drawn in red, the nets whose pins it changed in green")
+    parser.add_argument("--eco-def", help="the ECO's routed DEF, for the wires of those nets")
     parser.add_argument("--picture", required=True)
     parser.add_argument("--width", type=int, default=1600)
     args = parser.parse_args()
@@ -117,14 +118,23 @@ def main():
         top.shapes(wire_layer).insert(kdb.DPath([kdb.DPoint(x0, y0), kdb.DPoint(x1, y1)], 3.0))
     top.shapes(macro_layer).insert(kdb.DBox(*die))
 
+    # The green nets are the script's own, read from its report. The router
+    # may also move a neighbour's wiring, which the sign-off counts as
+    # rerouted too, so the legend names the count that it draws.
     legend = [("logic", cell_layer), (f"spare cluster ({len(clusters)})", spare_layer)]
     if used:
-        legend += [(f"spare in use ({len(used)})", used_layer), (f"rerouted net ({len(rerouted)})", wire_layer)]
-    for index, (text, layer) in enumerate(legend):
-        x = die[0] + index * (die[2] - die[0]) / len(legend)
-        y = die[1] - LEGEND_ROW
+        legend += [(f"spare in use ({len(used)})", used_layer),
+                   (f"net whose pins the ECO script changed ({len(rerouted)})", wire_layer)]
+    # Entries run west to east and wrap below the die's width.
+    row, x = 1, die[0]
+    for text, layer in legend:
+        width = 65.0 + len(text) * LEGEND_CHARACTER + 60.0
+        if x > die[0] and x + width > die[2]:
+            row, x = row + 1, die[0]
+        y = die[1] - row * LEGEND_ROW
         top.shapes(layer).insert(kdb.DBox(x, y, x + 45.0, y + 45.0))
         label(text, x + 65.0, y + 22.5, 26.0)
+        x += width
 
     view = klay.LayoutView()
     for key, value in [("background-color", "#ffffff"), ("grid-visible", "false"), ("grid-show-ruler", "false"),
@@ -146,12 +156,12 @@ def main():
         view.insert_layer(view.end_layers(), node)
 
     margin = 20.0
-    bottom = die[1] - LEGEND_ROW - margin
+    bottom = die[1] - row * LEGEND_ROW - margin
     view.zoom_box(kdb.DBox(die[0] - margin, bottom, die[2] + margin, die[3] + margin))
     height = round(args.width * (die[3] + margin - bottom) / (die[2] - die[0] + 2 * margin))
     view.save_image(args.picture, args.width, height)
     print(f"picture_spares: {len(clusters)} clusters, {len(used)} spares in use, "
-          f"{len(rerouted)} rerouted nets with {len(wires)} wire segments -> {args.picture}")
+          f"{len(rerouted)} nets whose pins the ECO script changed, with {len(wires)} wire segments -> {args.picture}")
     return 0
 
 
