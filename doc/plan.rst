@@ -1686,14 +1686,20 @@ against the new periods:
   the grade's layout by ``make table-read-timing``, ``make
   gate-enable-slack`` and ``make scan-enable-timing``. Shift is the same
   25 MHz mode in both grades.
-* The shadow exceptions below are the grade's own, with their proof.
+* The shadow exceptions are the grade's own, with their proof (Quasi-static
+  paths above).
 
- reaches the flops at 1.949 ns mean with
-0.230 ns of skew at slow, and at 0.783 ns with 0.090 ns at fast. The bus
-tree reaches them at 2.113 and 0.916 ns, with 0.076 and 0.032 ns of skew.
-At slow the 5% derate costs about 0.10 ns on a core path after the
-reconvergence credit, and about 0.21 ns on a crossing, where the two trees
-share no path. Both stay within the uncertainty and margin above.
+Clock tree at 7.142 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+A tree's insertion delay and skew do not depend on the period, so the budget
+above times the 1.3 layout with the trees that were built for 8.333 ns. On
+release 1.3's routed base (run 011) the core tree reaches the flops at
+1.949 ns mean with 0.230 ns of skew at slow, and at 0.783 ns with 0.090 ns
+at fast. The bus tree reaches them at 2.113 and 0.916 ns, with 0.076 and
+0.032 ns of skew. At slow the 5% derate costs about 0.10 ns on a core path
+after the reconvergence credit, and about 0.21 ns on a crossing, where the
+two trees share no path. Both stay within the uncertainty and margin above.
 
 The 140 MHz grade keeps the tree of the 120 MHz grade (leaf plan, skew
 limit, balance between the two clocks) but gives the SRAM clocks more lead.
