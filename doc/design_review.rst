@@ -12,7 +12,8 @@ for power alone (release 1.2). Each RTL change there names its power gain.
 Release 1.2 could take no change after release in metal alone, and E1 to E6
 put spare cells into the base layers and made the first change, ECO 1, on
 them (release 1.3). The frozen RTL did not change. A reading of release 1.3 gave F1 to F4, and
-a review of the plan for the 140 MHz grade G1 to G3 (release 1.4).
+a review of the plan for the 140 MHz grade G1 to G5 (release 1.4). A
+reading of release 1.4's documents gave the J findings.
 
 .. list-table::
    :header-rows: 1
@@ -440,3 +441,63 @@ a review of the plan for the 140 MHz grade G1 to G3 (release 1.4).
        cell area than the 120 MHz grade's, and the floorplan check stays at
        52% +- 1 point.
      - ``make grade-area``, ``make grade-area-bad``
+   * - G4
+     - A kept margin of 5% of the 140 MHz period (0.357 ns) would cut the
+       spare reach from 135 um to about 103 um, because the spare's 0.15 ns
+       and the detour's 1.0 ps/um a leg do not scale with the period. About
+       twice the clusters would be placed for reach, with their area and
+       setup cost.
+     - medium
+     - The 140 MHz grade keeps +0.417 ns at slow in absolute terms, so the
+       135 um reach and the cluster spacing carry over (*Parrotlet-HDR
+       design plan*, Speed grade 140 MHz, Kept margin). The built layout
+       keeps +0.588 ns, and +0.589 ns after ECO 1. No locked goal holds
+       the margin, and the sign-off's slack check passes at 0, so the
+       figure is read from the sign-off's report.
+     - setup at slow in the sign-off of both 140 MHz configurations (runs
+       013 and 014), ``make spare-cells`` at 135 um
+   * - G5
+     - The 140 MHz grade ships after ECO 1, but the reach was judged on the
+       base alone. ECO 1 draws XOR2 and XNOR2 spares at the window-sum logic,
+       and each cluster holds one of each, so on release 1.3 the nearest free
+       XNOR2 after the ECO was 269 um away.
+     - medium
+     - The grade's spare stage repeats ECO 1's picks on the cluster places
+       and gives every cluster within 60 um of a pick one more spare of that
+       type (89 cells in 12 clusters), and it covers every row outside the
+       macros. The reach is judged on the grade's ECO database and fails
+       beyond 135 um. After ECO 1 the worst is 114.1 um, the same as on the
+       base (*Parrotlet-HDR design plan*, Spare cells, The 140 MHz grade).
+       The 120 MHz grade keeps its released spares and only reports its
+       reach (F2).
+     - ``make spare-cells-left`` and ``make spare-cells-left-bad`` (the
+       three clusters nearest the level memory's pin edge in use) in the
+       140 MHz ECO's checks, ``make spare-cells-eco-placed``; runs 013 and
+       014
+   * - J1
+     - The review table had no rows for G4 and G5, although release 1.4
+       carried both fixes.
+     - low
+     - Rows G4 and G5 give each fix with its outcome and its checks.
+     - reading of this table against the plan and runs 013 and 014
+   * - J2
+     - The plan's section on the 140 MHz constraints ended in a sentence
+       fragment that had lost the heading and opening of the clock tree
+       subsection, and it placed the shadow exceptions below, where they
+       stand above.
+     - low
+     - The subsection *Clock tree at 7.142 ns* has its heading again and an
+       opening on the 1.3 layout's trees as built (run 011), with no figure
+       changed. The constraints now point to *Quasi-static paths* above.
+     - reading of the plan (*Parrotlet-HDR design plan*, Speed grade
+       140 MHz)
+   * - J5
+     - The legend of the 140 MHz ECO picture counted 58 rerouted nets where
+       the sign-off counts 59, the script's 58 and one neighbour whose
+       Metal3 the router moved.
+     - low
+     - The legend names the count that it draws, the nets whose pins the ECO
+       script changed, and its entries wrap below the die's width. The
+       release run draws the pictures again.
+     - ``make picture-eco``, ``make GRADE=140 picture-eco``; ``make
+       eco-nets`` gives the sign-off's count
