@@ -371,17 +371,33 @@ TopMetal1, TopMetal2 and their vias unchanged (the ``frozen`` check of
 Release 1.4 adds the 140 MHz grade with ECO 1 made on it in the same way
 (``signoff/parrotlet_hdr_140_eco.toml``); its 120 MHz grade is release 1.3's
 layout, rebuilt byte for byte. Both grades after ECO 1 follow the ghost rule
-of release 1.3 (Speed grades).
+of release 1.3 (Variants).
 
-Speed grades
-------------
+Variants
+--------
 
-From release 1.4 the block comes in two speed grades built from the same
-frozen RTL: the 120 MHz grade of the earlier releases and a 140 MHz grade.
-Both take the same place in the SoC's floorplan. The outline, every pin with
-its layer, shape and place, the pin order and the supply straps on TopMetal1
-are the same in both LEF abstracts (``make grade-pins``), and after ECO 1
-both behave the same at their ports, cycle for cycle.
+The block is built in three variants of the same frozen RTL, each with ECO 1
+made on it in metal:
+
+* the 120 MHz grade, which every release has carried
+* the 140 MHz grade, from release 1.4
+* the compact derivative of the 120 MHz grade, from release 1.5, in an
+  outline 19.6% smaller
+
+Every variant has the same ports, ``clk_axil`` at half the core clock, the
+same port budgets in ns, clock-pin window, resets and scan shift, and the
+same pins on the same edges in the same order. After ECO 1 all three behave the same
+at their ports, cycle for cycle, and follow the ghost rule of release 1.3
+(Releases).
+
+The two grades take the same place in the SoC's floorplan. The outline,
+every pin with its layer, shape and place, the pin order and the supply
+straps on TopMetal1 are the same in both LEF abstracts (``make
+grade-pins``). The compact derivative needs a place of its own. Its pins
+keep their edges and order but sit at other positions along its shorter
+south and west edges. Its TopMetal1 straps keep the same pitch and the same
+offset from the core's west edge, so the SoC's TopMetal2 grid crosses them
+as it crosses the grades' straps.
 
 .. list-table::
    :header-rows: 1
@@ -389,39 +405,65 @@ both behave the same at their ports, cycle for cycle.
    * -
      - 120 MHz grade
      - 140 MHz grade
+     - compact derivative
    * - ``clk_core`` / ``clk_axil``
      - 8.333 / 16.666 ns
      - 7.142 / 14.284 ns
+     - 8.333 / 16.666 ns
    * - throughput
      - 240 Mpixel/s
      - 280 Mpixel/s
+     - 240 Mpixel/s
    * - update latency at sensor rate
      - 16 cycles at most
      - 16 cycles at most
+     - 16 cycles at most
+   * - outline
+     - 2,219.52 x 1,387.26 um
+     - the same
+     - 1,989.60 x 1,243.62 um
+   * - pins and pin order
+     - as under Pins
+     - the same places
+     - the same edges and order, other places
+   * - TopMetal1 supply straps
+     - as under Supply
+     - the same
+     - the same pitch and offset from the core's west edge
    * - port budgets, clock-pin window, resets, scan shift
      - as in this document
      - the same, in ns
+     - the same
    * - views
      - ``views/``
      - ``views/g140/``
+     - ``views/compact/``
    * - sign-off configurations
      - ``parrotlet_hdr``, ``parrotlet_hdr-eco``
      - ``parrotlet_hdr-140``, ``parrotlet_hdr-140-eco``
+     - ``parrotlet_hdr-compact``, ``parrotlet_hdr-compact-eco``
    * - power, workload / paced run (typical)
      - 40.79 / 30.23 mW
      - 47.81 / 35.41 mW
+     - to be measured
    * - energy per pixel at the workload
      - 0.170 nJ
      - 0.171 nJ
+     - to be measured
 
-What differs between the grades is the implementation below the pins: the
+Each variant also has a paced sign-off configuration for its base and its
+ECO, which measures the power of the paced run.
+
+What differs between the variants is the implementation below the pins: the
 placement, clock trees and routing, so the GDS, the netlist, the SPEF, the
-timing models of each corner and the hand-off SDC are each grade's own. The
-140 MHz grade's functional SDC adds two-cycle paths from the gain and
-threshold shadow registers into the lanes' multiply stages, which hold
-because the shadows load only with the pipeline empty. They lie inside the
-block and change no port's timing. The SoC must use the Liberty and SDC of
-the grade that it places, and time ``clk_core`` at that grade's period.
+timing models of each corner and the hand-off SDC are each variant's own.
+The compact derivative also differs in its outline, its pin places and so
+its LEF abstract. The 140 MHz grade's functional SDC adds two-cycle paths
+from the gain and threshold shadow registers into the lanes' multiply
+stages, which hold because the shadows load only with the pipeline empty.
+They lie inside the block and change no port's timing. The SoC must use the
+LEF, Liberty and SDC of the variant that it places, and time ``clk_core`` at
+that variant's period.
 
 At 140 MHz the paced bench run (613 idle cycles in every 1,000 pairs) sends
 173.6 Mpixel/s, faster than the sensor's 149 Mpixel/s. It still leaves at
@@ -441,8 +483,8 @@ Hand-off views
 ``handoff/`` of the flow's build folder (``build/flow/handoff`` by default),
 and then checks them.
 
-Each release commits its text views in ``views/`` (the 120 MHz grade) and
-``views/g140/`` (the 140 MHz grade): the LEF abstract, the timing model of
+Each release commits its text views in the folder of each variant
+(Variants): the LEF abstract, the timing model of
 each corner, both SDCs and the pin order. ``make
 release-views`` copies them from a build whose hand-off check passed, with
 ``views/MANIFEST.tsv``, which gives the size and SHA-256 of every view. The

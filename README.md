@@ -21,7 +21,7 @@ in run 012.*
 flow paths that the calling make exports, ...*). It adds a 140 MHz speed
 grade of the frozen RTL in the same outline, pins and pin order, and makes
 ECO 1 on it in metal, so the SoC can take either grade in the same place
-(*Parrotlet-HDR integration notes*, Speed grades). `make signoff
+(*Parrotlet-HDR integration notes*, Variants). `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of that commit built both
 grades and both ECOs and gave SIGNOFF PASS for all four configurations,
 `parrotlet_hdr`, `parrotlet_hdr-eco`, `parrotlet_hdr-140` and
