@@ -491,6 +491,18 @@ reading of release 1.4's documents gave the J findings.
        changed. The constraints now point to *Quasi-static paths* above.
      - reading of the plan (*Parrotlet-HDR design plan*, Speed grade
        140 MHz)
+   * - J3
+     - The README ran to about 330 lines with two layout pictures, two
+       tables of targets and a status list of 25 points, against the short
+       README that the requirements ask for.
+     - low
+     - The README gives what the design is, one picture, one table of
+       targets with a column per variant, what is closed and what is open,
+       the releases, building and testing, and the layout of the repository.
+       The status list and the thin points moved to the integration notes,
+       every one kept.
+     - reading of the README against *Parrotlet-HDR integration notes*,
+       Limitations
    * - J5
      - The legend of the 140 MHz ECO picture counted 58 rerouted nets where
        the sign-off counts 59, the script's 58 and one neighbour whose

@@ -915,3 +915,146 @@ What the views leave out:
   the outputs at reset are given as delays in *Resets*, not as arcs.
 * Paths inside the block appear only as each clock's minimum period. The
   models carry no power.
+
+Limitations
+-----------
+
+The RTL was frozen at the first sign-off and changed after freeze only for
+the review findings R6 and R7 and, for power alone, P2 and P3
+(*Parrotlet-HDR design review*). Releases 1.3 and 1.4 leave it frozen and
+make ECO 1 as patches and a metal-only change, and release 1.4 builds it at
+two speed grades. Run 006 closed the block again in the frozen outline, and
+runs 007, 008, 010, 012 and 014 released it as 1.0, 1.1, 1.2, 1.3 and 1.4.
+Every configuration of release 1.4 gave SIGNOFF PASS (run 014). The points
+below stay thin or unchecked.
+
+Timing
+~~~~~~
+
+* The 140 MHz grade keeps +0.588 ns of setup at slow, 0.171 ns above the
+  margin kept for later changes. The SRAM reads set it (6.8 ns from clock to
+  data at slow). Its flow moved setup by 0.1 to 0.2 ns between runs that
+  differed by a few cells (run 013), so a later rebuild may land lower.
+* Hold has 54 ps of slack in the 120 MHz grade (``state_in_tdata[12]``) and
+  70 ps in the 140 MHz grade (``state_in_tdata[63]``). Both are input paths
+  into the state slice's skid entry, at the fast corner in the functional
+  mode.
+* In the 120 MHz grade functional setup at slow is +0.840 ns, 0.25 ns below
+  release 1.2. The loss came with the spare clusters and was not isolated on
+  that grade (run 011). On the 140 MHz grade the clusters cost 0.05 ns by
+  taking the room that repair needs beside the tightest paths, which is of
+  the order of the spread between runs, and that grade's spare stage now
+  keeps them off those paths. The 120 MHz grade stays as released.
+* The 140 MHz grade's shadow exceptions are proved by simulation of nine
+  frames with every event that could load a shadow with a pair in flight,
+  not by a formal proof. They hold in the functional mode. An at-speed
+  capture test would have to treat those paths as two-cycle too. Synthesis
+  maps those paths for one cycle, since the exceptions moved its mapping of
+  an unrelated squarer.
+* The sign-off's shift mode holds ``scan_en`` high, so only the project's
+  own check times the scan-enable tree. The timing repair rebuilt that
+  constant net with small buffers 19 levels deep (7.6 ns at slow). Freeing
+  ``scan_en`` in the sign-off's shift mode kept the stitched tree but changed
+  the layout and cost 0.36 ns of functional setup, so it was not taken
+  (run 008).
+* The placer splits each lane into a western front half and an eastern back
+  half, against the first plan. Fences that hold each lane under its SRAM
+  pair cost 2.6 ns at placement, so the flow sets no guides
+  (*Parrotlet-HDR design plan*, Placement as built).
+
+Spare cells and ECO 1
+~~~~~~~~~~~~~~~~~~~~~
+
+* In the 120 MHz grade, after ECO 1 the nearest free XNOR2 is up to 269 um
+  and the nearest free XOR2 up to 210 um from logic near the level memory,
+  beyond the plan's 135 um reach. ``make spare-cells-left`` only reports the
+  reach there. It judges the reach on the 140 MHz grade alone, whose spares
+  cost 1.76% of the core against 1.2%.
+* ``make eco-nets`` compares every net of the base's and the ECO's final DEF.
+  On the 140 MHz grade it finds the sign-off's 59 rerouted nets, the
+  script's 58 and one neighbour whose Metal3 the router moved by one track.
+  On release 1.3's ECO it finds 61, the script's 54 and seven neighbours
+  whose wiring the router changed, a clock net among them. The sign-off
+  gives 54 there, and run 011 had read its 54 as the script's nets alone
+  (run 013).
+* Release 1.3's ECO moved the wiring of a clock net that its script did not
+  touch (run 013). *To be filled: which net, and what the move did to its
+  skew.*
+* Spare flops sit outside the scan chains with their clock tied low. A
+  change that uses one must clock, reset and stitch it in metal, or the
+  design is no longer full scan. ECO 1 uses none.
+* The SRAM capture and output registers in the pin channels (about 2,600
+  cells) reach a spare only through the channel's mouth, which no spare may
+  enter.
+* The sign-off's ``[frozen]`` table holds the layers that it lists, so the
+  ECO's configuration lists the top metals and their vias, which the change
+  must not touch, rather than Metal1 to Metal5, which it may. The command
+  counts a spare with no connection at all, such as the cluster's tie-high,
+  as added once a change first connects it, so ECO 1 builds its constant
+  from gates.
+* The patched bench's expected results for thresholds 28 and 31 rest on the
+  model alone. The bench's own check covers the ghost decisions only.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+* Power comes from the sign-off's typical corner without glitches. The
+  paced run lasts 32.6 us, reset included, so its figure carries the start
+  of the run. The power recovery stage gains nothing measurable on release
+  1.2's layout, within the 0.1 mW spread between layouts.
+* The power at sensor rate of the 140 MHz grade is an estimate: the paced
+  run's per-pixel part scaled by 149/173.6 and its per-cycle part kept.
+* The gating audit runs the bench in the project's simulator, not in the
+  sign-off's. The bench's frames are 8 rows high, so rows 0 and 1 and the
+  blanking weigh more than in a 1080-row frame. Three residues are accepted
+  with their reasons. The control gates of frame control, line window and
+  level memory open on every advancing edge, and each noise-table write
+  loads its entry twice. The stream slices' skid gates open only in the
+  stall runs.
+* The supply analysis at the SoC's crossings assumes crossings 2.2 um
+  square, models none of the SoC's TopMetal2 and TopVia2, and checks the
+  kit's average DC current limits only, with no temperature or RMS limit.
+* The layout tool warns that metal on three line-macro supply pins joins no
+  source. It is not an open, because the SRAM joins those ``VDD!`` bars
+  through its own Metal3 (*Parrotlet-HDR design plan*, Line-macro supply
+  pins). The drop along that metal is estimated at 2 mV at most, and no
+  analysis includes it.
+
+Verification
+~~~~~~~~~~~~
+
+* The sign-off's DRC treats the SRAMs as black boxes and does not check
+  density. A manual run of the kit's full deck showed ``metal1_pin_Offgrid``
+  markers inside the kit's own SRAM layouts.
+* The equivalence proof rests on 20,000 random cycles for 570 of 16,735
+  compare points (the divider's registers).
+* One mutant survives the draw (``u_out_slice.in_ready`` stuck at 1). The
+  state-out slice's ready output is unconnected at the top, and it differs
+  from ``~full`` only in the first cycle after reset, when the stage before
+  it is always empty, so no input can reach it. This was not proved.
+* The bench infers the edge that starts a frame from the third beat's
+  acceptance, and it checks a mid-frame table write with the sink always
+  ready and ghost detection off (*Parrotlet-HDR testbench*, Limits).
+
+Views and integration
+~~~~~~~~~~~~~~~~~~~~~
+
+* The timing models are up to 12.4 ps pessimistic (hold at
+  ``pix_in_tdata[18]``, slow) and 4.3 ps optimistic against flat timing
+  through the ports in release 1.1 (run 008). The hand-off check bounds
+  optimism at 10 ps and pessimism at 25 ps. Its first, symmetric 10 ps bound
+  failed on two register-bus inputs in run 006.
+* The hand-off SPEF corners scale the nominal extraction's capacitance and
+  no resistance. The timing models cover the functional mode only, and scan
+  shift is a table of port budgets, whose input groups the sign-off covers
+  only where an input starts some endpoint's worst path. The models leave
+  the reset pins out, and their delays (Resets, Hand-off views) rest on the
+  open timer's clear arcs, a path the sign-off does not time.
+* The integration trial routes the abstract alone, with one offset of the
+  SoC's straps and the top's pins placed by the router's pin placer. The
+  router enters a macro's pin through the macro's own obstruction without a
+  violation, so the trial holds the wires against the obstructions itself.
+  A crossing 2.2 um square holds one TopVia2 cut, which adds about 1 mV that
+  no analysis includes.
+* The views folders hold the text views but not the netlists, since the
+  project commits no netlists. The manifest gives their sizes and SHA-256.
