@@ -321,16 +321,18 @@ ci:
 	$(GRADE_MAKE) GRADE=compact ci-flow
 
 # SIGN-OFF
-# Both grades are signed off side by side, each with its ECO, after the
-# patched copy that both ECOs read is made. Each grade's log is printed when
-# it ends. Then the grades are held to each other: the same pins and pin
-# order in their committed views, and the 140 MHz grade's synthesized cell
-# area within 5 % of the 120 MHz grade's.
+# The three variants are signed off side by side, each with its ECO, after
+# the patched copy that every ECO reads is made. Each variant's log is
+# printed when it ends. Then the variants are held to each other: the grades
+# to the same pins and pin order in their committed views, the compact
+# derivative to the same pins on the same edges in the same order and the
+# same straps, and the 140 MHz grade's synthesized cell area within 5 % of
+# the 120 MHz grade's.
 signoff:
 	$(MAKE) eco-copy
 	status=0; \
 	$(MAKE) -j 3 $(GRADES:%=signoff-grade-%) || status=1; \
-	$(MAKE) grade-pins || status=1; \
+	$(MAKE) grade-pins variant-pins variant-pins-bad || status=1; \
 	$(GRADE_MAKE) GRADE=140 grade-area grade-area-bad || status=1; \
 	exit $$status
 
@@ -341,7 +343,9 @@ signoff-grade-%:
 	cat build/signoff-grade-$*.log; echo "grade $*: make grade-signoff exited with $$status"; exit $$status
 
 # One grade: the whole sign-off of the routed design, then the project's own
-# checks: the targets that the command does not measure, the scan shift
+# checks: the proof of the synthesized netlist against the RTL, which the
+# sign-off's own equivalence extends to the final netlist, the targets that
+# the command does not measure, the scan shift
 # through every chain, the four-state reset check, the clock trees with
 # their power, the skew that the clock crossings tolerate, the scan-enable
 # tree in shift, the register file's gating and read path, the gating of the
@@ -360,6 +364,7 @@ SIGNOFF_FLAGS ?=
 grade-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) equiv || status=1; \
 	$(FLOORPLAN_CHECK) --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def || status=1; \
 	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \
 	$(MAKE) xcheck xcheck-bad || status=1; \

@@ -137,10 +137,10 @@ if {$spare < 2.0 * $macro_halo} {
   error "floorplan: the north edge is [format %.1f [expr {2.0 * $macro_halo - $spare}]] um short for the macros"
 }
 set line_y [snap [expr {$core_top - $line_height}] $core_bottom $row_height]
-if {$north_row_start eq "west"} {
-  set x $core_left
-} else {
+if {$north_row_start eq "centred"} {
   set x [snap [expr {$core_left + $spare / 2.0}] $core_left $site_width]
+} else {
+  set x [snap [expr {$core_left + $north_row_start}] $core_left $site_width]
 }
 
 set channels {}

@@ -30,18 +30,22 @@ set macro_halo            10.0   ;# placement keep-out around every macro, um
 set mouth_depth           40.0   ;# partial blockage below a channel mouth, um
 set mouth_reach           40.0   ;# and up into the channel, um
 set mouth_density         50     ;# percent of the mouth the placer may fill
-set north_row_start       centred ;# the pairs take half of what the north row leaves on their west
+set north_row_start       centred ;# or the pairs' distance from the core's west edge, um
 set level_orientation     R0     ;# level memory in the north-east corner, pins facing south
 
 # The compact derivative's core is 230 um narrower, so the level memory
 # stands rotated at the east end of the north row with its pins facing west
 # across a channel of its own, and the X pair stands on the core's west edge.
+# Its lanes fill the band below the strips, so the mouths reach twice as far
+# up the channels and take a fifth of their area in cells.
 if {$::env(GRADE) eq "compact"} {
   set die_area          {0 0 1989.60 1243.62}
   set core_area         {10.08 11.34 1979.52 1232.28}   ;# 4103 sites by 323 rows
   set core_utilization  0.65
-  set north_row_start   west
+  set north_row_start   0.0
   set level_orientation MXR90
+  set mouth_reach       80.0
+  set mouth_density     20
 }
 
 # Line-window wrappers by word part, west to east. Bank 0 sits on the west
@@ -190,6 +194,14 @@ set hold_margin  0.10                ;# the SRAMs' hold times need it
 # global routing and antennas
 # Crowding Metal2 slows detailed routing most, so it keeps the most spare capacity.
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# The compact derivative's lanes spill into the channels, and the noise
+# table's read logic stands in the X channel above the mouth blockage, where
+# Metal2 overflowed at 0.65. Its detailed routing took 32 s with no marker at
+# that overflow, so Metal2 keeps less in reserve there.
+if {$::env(GRADE) eq "compact"} {
+  set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+}
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10             ;# percent below the allowed ratios
 
