@@ -24,7 +24,22 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildca
            POWER_CONFIG_workload=$(GRADE_ECO_CONFIG) POWER_CONFIG_paced=$(GRADE_ECO_PACED_CONFIG) \
            RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-signoff eco-release-views picture-eco
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-signoff eco-release-views picture-eco clock-nets
+
+# CLOCK NETS
+# Every net of the clock trees on the base's final database, walked from the
+# clock ports through the tree's buffers and gates to the clock pins.
+CLOCK_NETS := $(FLOW_DIR)/clock_nets/clock_nets.tsv
+
+clock-nets: $(CLOCK_NETS)
+
+$(CLOCK_NETS): $(FINAL_DIR)/final.def flow/clock_nets.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	CLOCK_NETS_DB=$(FINAL_DIR)/final.odb CLOCK_NETS_REPORT=$@.new \
+	  $(call run_pnr,flow/clock_nets.tcl,$(@D)/clock_nets.log) || { tail -n 3 $(@D)/clock_nets.log; exit 1; }
+	$(call check_pnr_log,$(@D)/clock_nets.log)
+	mv $@.new $@
+	tail -n 1 $(@D)/clock_nets.log
 
 # The patched RTL, synthesized as the base is, is what the ECO's netlist is
 # proved against.
