@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildca
            POWER_CONFIG_workload=$(GRADE_ECO_CONFIG) POWER_CONFIG_paced=$(GRADE_ECO_PACED_CONFIG) \
            RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-signoff eco-release-views picture-eco clock-nets
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-hold-bad eco-signoff eco-release-views picture-eco clock-nets
 
 # CLOCK NETS
 # Every net of the clock trees on the base's final database, walked from the
@@ -48,17 +48,54 @@ eco-synth: eco-copy
 
 eco-layout: $(ECO_FILL)
 
+# HELD CLOCK NETS
+# With ECO_HOLD_CLOCKS=1 the script runs on a copy of the base whose clock
+# nets are special wiring. The router otherwise moves neighbours of the
+# changed nets, clock trunks among them, whatever their wire type or
+# dont_touch. Afterwards the clock nets go back in as regular nets with the
+# base's wiring, before the final stage.
+ECO_HOLD_CLOCKS ?=
+ifneq ($(filter-out 1,$(ECO_HOLD_CLOCKS)),)
+$(error ECO_HOLD_CLOCKS is 1 or empty, not '$(ECO_HOLD_CLOCKS)')
+endif
+ECO_HOLD_DIR := $(ECO_DIR)/hold
+ECO_BASE_DB  := $(if $(ECO_HOLD_CLOCKS),$(ECO_HOLD_DIR)/held.odb,$(FINAL_DIR)/final.odb)
+ECO_HOLD_KEY := $(if $(ECO_HOLD_CLOCKS),$(FINAL_DIR)/final.def $(CLOCK_NETS) flow/eco_hold.tcl flow/eco_clock_splice.py)
+# The held ECO keeps a stage key of its own, so that building it beside the
+# free one does not make either run again.
+ECO_KEY      := $(KEY_DIR)/eco_layout$(if $(ECO_HOLD_CLOCKS),_held)
+eco_hold = ECO_HOLD_DIR=$(ECO_HOLD_DIR) ECO_HOLD_NETS=$(CLOCK_NETS) ECO_HOLD_STEP=$(1) \
+  $(call run_pnr,flow/eco_hold.tcl,$(ECO_HOLD_DIR)/$(1).log)
+ECO_RELEASE = mv $(ECO_FILL) $(ECO_HOLD_DIR)/eco_held.odb && $(call eco_hold,export) && \
+  python3 flow/eco_clock_splice.py --eco $(ECO_HOLD_DIR)/eco_held.def --base $(FINAL_DIR)/final.def \
+    --clock-nets $(CLOCK_NETS) --out $(ECO_HOLD_DIR)/eco_released.def && \
+  ECO_HOLD_OUT=$(ECO_FILL) $(call eco_hold,import)
+
+# The splice must refuse an ECO whose clock nets were not held, here the
+# base's own DEF.
+eco-hold-bad: $(CLOCK_NETS)
+	mkdir -p $(ECO_HOLD_DIR)
+	! python3 flow/eco_clock_splice.py --eco $(FINAL_DIR)/final.def --base $(FINAL_DIR)/final.def \
+	  --clock-nets $(CLOCK_NETS) --out $(ECO_HOLD_DIR)/unheld.def > $(ECO_HOLD_DIR)/unheld.log
+	grep -m 1 "^eco clock splice: FAIL clk_axil is not held in the ECO" $(ECO_HOLD_DIR)/unheld.log
+
 # In the ECO's own folder the fill stage is the ECO, taken as built.
 ifneq ($(FLOW_DIR),$(ECO_DIR))
-$(KEY_DIR)/eco_layout: $(FINAL_DIR)/final.def FORCE
-	@$(KEY) $@ $(FINAL_DIR)/final.odb $(ECO_SCRIPT) $(BACKEND_COMMON) -- $(THREADS)
+$(ECO_KEY): $(FINAL_DIR)/final.def FORCE
+	@$(KEY) $@ $(FINAL_DIR)/final.odb $(ECO_SCRIPT) $(BACKEND_COMMON) $(ECO_HOLD_KEY) -- $(THREADS)
 
-$(ECO_FILL): $(KEY_DIR)/eco_layout
+$(ECO_HOLD_DIR)/held.odb: $(FINAL_DIR)/final.def $(CLOCK_NETS) flow/eco_hold.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	ECO_HOLD_BASE_DEF=$(FINAL_DIR)/final.def $(call eco_hold,hold)
+	tail -n 1 $(@D)/hold.rpt
+
+$(ECO_FILL): $(ECO_KEY) $(if $(ECO_HOLD_CLOCKS),$(ECO_HOLD_DIR)/held.odb)
 	rm -rf $(ECO_DIR)/fill && mkdir -p $(ECO_DIR)/fill
-	$(call timed,$(ECO_DIR)/fill,ECO_BASE=$(FINAL_DIR)/final.odb FLOW_DIR=$(ECO_DIR) \
+	$(call timed,$(ECO_DIR)/fill,ECO_BASE=$(ECO_BASE_DB) FLOW_DIR=$(ECO_DIR) \
 	  $(call run_pnr,$(ECO_SCRIPT),$(ECO_DIR)/fill/eco.log))
 	$(call check_pnr_log,$(ECO_DIR)/fill/eco.log)
 	grep -v "^pin \|^rerouted" $(ECO_DIR)/fill/eco.rpt
+	$(if $(ECO_HOLD_CLOCKS),$(ECO_RELEASE))
 endif
 
 eco-gds: $(ECO_FILL)
