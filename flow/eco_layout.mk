@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildca
            POWER_CONFIG_workload=$(GRADE_ECO_CONFIG) POWER_CONFIG_paced=$(GRADE_ECO_PACED_CONFIG) \
            RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-hold-bad eco-signoff eco-release-views picture-eco clock-nets
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-nets-bad eco-hold-bad eco-signoff eco-release-views picture-eco clock-nets
 
 # CLOCK NETS
 # Every net of the clock trees on the base's final database, walked from the
@@ -113,11 +113,31 @@ eco-paths: eco-gds
 	cat $(ECO_DIR)/final/eco_paths.rpt
 
 # Every net whose pins or wiring the ECO changed, against the base's final
-# DEF, and whether the ECO's script changed its pins. A net in wiring only is
-# a neighbour that the router moved.
-eco-nets: eco-gds
-	python3 scripts/eco_nets.py --base $(FINAL_DIR)/final.def --eco $(ECO_FINAL_DEF) --report $(ECO_DIR)/fill/eco.rpt \
-	  > $(ECO_DIR)/final/eco_nets.rpt; status=$$?; tail -n 1 $(ECO_DIR)/final/eco_nets.rpt; exit $$status
+# DEF, whether the ECO's script changed its pins, and whether it is a clock
+# net. A net in wiring only is a neighbour that the router moved. With
+# ECO_CLOCKS_JUDGED=1 a changed clock net fails the check. The released
+# grades are not judged, because the 120 MHz grade's ECO moved one.
+ECO_CLOCKS_JUDGED ?=
+ifneq ($(filter-out 1,$(ECO_CLOCKS_JUDGED)),)
+$(error ECO_CLOCKS_JUDGED is 1 or empty, not '$(ECO_CLOCKS_JUDGED)')
+endif
+# $(call eco_nets,ECO_FOLDER,DEF): the check on one DEF of an ECO
+eco_nets = python3 scripts/eco_nets.py --base $(FINAL_DIR)/final.def --report $(1)/fill/eco.rpt \
+  --clock-nets $(CLOCK_NETS) --eco $(2)
+
+eco-nets: eco-gds $(CLOCK_NETS)
+	$(call eco_nets,$(ECO_DIR),$(ECO_FINAL_DEF)) $(if $(ECO_CLOCKS_JUDGED),--judge-clocks) > $(ECO_DIR)/final/eco_nets.rpt; \
+	  status=$$?; sed -n '/^eco-nets: FAIL clock net/p;$$p' $(ECO_DIR)/final/eco_nets.rpt; exit $$status
+
+# The clock rule must fail on a copy of the ECO's final DEF in which one
+# Metal5 segment of the clock port's net lies one track higher.
+ECO_NETS_BAD_DIR := $(ECO_DIR)/eco_nets_bad
+
+eco-nets-bad: eco-gds $(CLOCK_NETS)
+	rm -rf $(ECO_NETS_BAD_DIR) && mkdir -p $(ECO_NETS_BAD_DIR)
+	python3 scripts/eco_nets_bad.py --def $(ECO_FINAL_DEF) --net clk_core --track-um 0.42 --out $(ECO_NETS_BAD_DIR)/final.def
+	! $(call eco_nets,$(ECO_DIR),$(ECO_NETS_BAD_DIR)/final.def) --judge-clocks > $(ECO_NETS_BAD_DIR)/eco_nets.rpt
+	grep "^eco-nets: FAIL clock net clk_core changed (wiring only)" $(ECO_NETS_BAD_DIR)/eco_nets.rpt
 
 # The spares that the ECO used and the nets that it rerouted, over the base.
 picture-eco: eco-gds
