@@ -24,7 +24,7 @@ ECO_MAKE = $(MAKE) FLOW_DIR=$(ECO_DIR) -o $(ECO_FILL) RTL_FILES="$(sort $(wildca
            POWER_CONFIG_workload=$(GRADE_ECO_CONFIG) POWER_CONFIG_paced=$(GRADE_ECO_PACED_CONFIG) \
            RELEASE_EXTRA="$(ECO_RELEASE_EXTRA)"
 
-.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-nets-bad eco-hold-bad eco-signoff eco-release-views picture-eco clock-nets
+.PHONY: eco-synth eco-layout eco-gds eco-paths eco-nets eco-nets-bad eco-hold-bad eco-hold-trial eco-signoff eco-release-views picture-eco clock-nets
 
 # CLOCK NETS
 # Every net of the clock trees on the base's final database, walked from the
@@ -138,6 +138,30 @@ eco-nets-bad: eco-gds $(CLOCK_NETS)
 	python3 scripts/eco_nets_bad.py --def $(ECO_FINAL_DEF) --net clk_core --track-um 0.42 --out $(ECO_NETS_BAD_DIR)/final.def
 	! $(call eco_nets,$(ECO_DIR),$(ECO_NETS_BAD_DIR)/final.def) --judge-clocks > $(ECO_NETS_BAD_DIR)/eco_nets.rpt
 	grep "^eco-nets: FAIL clock net clk_core changed (wiring only)" $(ECO_NETS_BAD_DIR)/eco_nets.rpt
+
+# HOLD TRIAL
+# The ECO with its clock nets held and the ECO without are each compared with
+# the base. No clock net may change in the first. At least one must have
+# changed in the second, or the trial shows nothing about the router. The
+# grade's own ECO folder serves for the ECO that it builds, and the other
+# one is built in a folder of its own.
+ECO_FREE_DIR := $(if $(ECO_HOLD_CLOCKS),$(GRADE_BUILD)/eco_free_trial,$(ECO_DIR))
+ECO_HELD_DIR := $(if $(ECO_HOLD_CLOCKS),$(ECO_DIR),$(GRADE_BUILD)/eco_hold_trial)
+ECO_TRIAL_REPORT := $(ECO_HELD_DIR)/hold/trial.rpt
+
+eco-hold-trial: $(CLOCK_NETS)
+	$(MAKE) ECO_DIR=$(ECO_FREE_DIR) ECO_HOLD_CLOCKS= eco-gds
+	$(MAKE) ECO_DIR=$(ECO_HELD_DIR) ECO_HOLD_CLOCKS=1 eco-gds
+	$(call eco_nets,$(ECO_FREE_DIR),$(ECO_FREE_DIR)/final/final.def) > $(ECO_HELD_DIR)/hold/nets_free.rpt
+	$(call eco_nets,$(ECO_HELD_DIR),$(ECO_HELD_DIR)/final/final.def) --judge-clocks \
+	  > $(ECO_HELD_DIR)/hold/nets_held.rpt || { tail -n 3 $(ECO_HELD_DIR)/hold/nets_held.rpt; exit 1; }
+	grep -q "clock nets changed [1-9]" $(ECO_HELD_DIR)/hold/nets_free.rpt \
+	  || { echo "eco-hold-trial: FAIL no clock net changed without holding"; exit 1; }
+	{ tail -n 1 $(ECO_HELD_DIR)/hold/hold.rpt; \
+	  echo "without holding: $$(tail -n 1 $(ECO_HELD_DIR)/hold/nets_free.rpt)"; \
+	  grep " yes$$" $(ECO_HELD_DIR)/hold/nets_free.rpt; \
+	  echo "held:            $$(tail -n 1 $(ECO_HELD_DIR)/hold/nets_held.rpt)"; } > $(ECO_TRIAL_REPORT)
+	cat $(ECO_TRIAL_REPORT)
 
 # The spares that the ECO used and the nets that it rerouted, over the base.
 picture-eco: eco-gds
