@@ -1457,6 +1457,69 @@ counts a cell that had no connection at all as added once a change connects
 it (``cells_added`` read 1 in a trial that used one), so a constant is built
 from gates instead.
 
+Held clock nets
+~~~~~~~~~~~~~~~
+
+The router does not keep to the nets whose pins the script changed. On the
+120 MHz grade it also rerouted seven neighbours, among them the clock net
+``clknet_2_0_0__00434_``, whose Metal5 trunk took a jog of three tracks near
+(1,360, 636) um. Neither the FIXED wire type nor ``dont_touch`` keeps a net
+in place. A build that sets ``ECO_HOLD_CLOCKS=1`` holds every clock net
+while the script runs:
+
+* ``make clock-nets`` walks each clock tree on the base's final database,
+  from the clock port through every buffer, inverter and clock gate to the
+  clock pins of the registers and macros. It stops on a net that reaches any
+  other pin and on a net marked as clock that no walk reached. The 120 MHz
+  grade has 1,167 clock nets.
+* The hold step reads the base's final DEF in a fresh session, turns the
+  routed shapes of each clock net into special wiring of the same net and
+  writes the database that the unchanged script reads as ``ECO_BASE``. The
+  step starts from the DEF, the way that the tool notes give for holding
+  nets (``tools/README.rst``). A special box must be of even size in one
+  direction, so a router patch that is odd in both (5 by 175 nm) is held as
+  two overlapping boxes.
+* After the script, the clock nets of the ECO's DEF are replaced by the
+  base's own entries, pin for pin, and the fill database is read again from
+  that DEF for the final stage.
+
+The released grades build without the hold, so their ECO layouts stay as
+released. ``make eco-nets`` marks each clock net in its list, and with
+``ECO_CLOCKS_JUDGED=1`` it fails on a clock net whose pins or wiring
+changed. ``make eco-nets-bad`` moves one Metal5 segment of ``clk_core`` up
+by one track in a copy of the ECO's final DEF, which the check must fail.
+``make eco-hold-trial`` builds the held ECO in a folder of its own beside the
+released one and compares both with the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 1 on the 120 MHz grade
+     - released
+     - clock nets held
+   * - nets changed (script, neighbours)
+     - 61 (54, 7)
+     - 61 (54, 7)
+   * - clock nets changed
+     - 1 of 1,167
+     - 0 of 1,167
+   * - router violations, antenna nets, final DRC markers
+     - 0, 0, 0
+     - 0, 0, 0
+   * - setup WNS slow, hold WNS fast (func)
+     - 0.842, 0.054 ns
+     - 0.856, 0.054 ns
+   * - largest later clock arrival than the base, slow and fast
+     - +6.5 and +3.4 ps
+     - +26.4 and +7.8 ps
+
+Holding the wiring does not hold the clock's timing. A new wire may still run
+beside a held clock net and couple to it. In the trial the rerouted bus
+reset (``_00871_``) ran beside ``clknet_2_0__f__00486_`` and raised its
+capacitance from 16.7 to 27.6 fF (typical), and 960 registers arrived more
+than 5 ps later at the slow corner (run 015). The ECO's sign-off times its
+own parasitics, so a held clock is still judged by its timing.
+
 Speed grade 140 MHz
 -------------------
 

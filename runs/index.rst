@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 015
+     - Add make eco-hold-trial (78709dc)
+     - GDS of the 120 MHz grade and of ECO 1, released and with its 1,167 clock nets held; ECO 1 rebuilt byte for byte on both grades
+     - 0.840; ECOs 0.842 (released), 0.856 (held)
+     - 0.000
+     - 0.054
+     - 0
+     - 0
+     - 3.001
+     - clock nets changed by ECO 1, 1 released and 0 held; the released jog makes 30 registers 4.0 to 4.6 ps later at slow
    * - 014
      - Start another grade's make without both flow paths that the calling make exports (62c7002)
      - GDS of both grades and both ECOs, four sign-offs under the release bars and every project check from a clean checkout, SIGNOFF PASS for all four

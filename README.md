@@ -186,7 +186,11 @@ thin or unchecked:
   track. On release 1.3's ECO it finds 61, the script's 54 and seven
   neighbours whose wiring the router changed, a clock net among them, where
   the sign-off gives 54 and run 011 had read its 54 as the script's nets
-  alone (run 013).
+  alone (run 013). That clock net's jog made 30 registers 4.0 to 4.6 ps later
+  at the slow corner. A build with `ECO_HOLD_CLOCKS=1` holds every clock net
+  while the script runs and keeps their wiring exactly, and
+  `ECO_CLOCKS_JUDGED=1` makes `make eco-nets` fail on a changed clock net.
+  Both are off for the released grades (run 015).
 - Spare flops sit outside the scan chains with their clock tied low. A
   change that uses one must clock, reset and stitch it in metal, or the
   design is no longer full scan. ECO 1 uses none.
