@@ -176,15 +176,18 @@ eco-release-views: eco-gds $(HANDOFF_WORK_DIR)/views.done
 
 # SIGN-OFF OF THE ECO
 # The ECO's own sign-off and the proof of the patched RTL's netlist, then
-# the project's checks that its layout can change: the paths through the spares, the spares left, the power of both
-# runs, the supply at the SoC's crossings, the hand-off views and their
-# integration trial, and the clock gates' enables and the table's read path.
+# the project's checks that its layout can change: the paths through the
+# spares, the changed nets (judged for clock nets where they are held, with
+# the bad input and the hold trial), the spares left, the power of both runs,
+# the supply at the SoC's crossings, the hand-off views and their integration
+# trial, and the clock gates' enables and the table's read path.
 eco-signoff: eco-synth eco-gds $(HANDOFF_WORK_DIR)/views.done
 	status=0; \
 	$(ECO_MAKE) $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
 	signoff run $(GRADE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
 	$(ECO_MAKE) equiv || status=1; \
-	$(MAKE) eco-paths eco-nets || status=1; \
+	$(MAKE) eco-paths eco-nets $(if $(ECO_CLOCKS_JUDGED),eco-nets-bad) || status=1; \
+	$(if $(ECO_HOLD_CLOCKS),$(MAKE) eco-hold-trial eco-hold-bad || status=1;) \
 	$(ECO_MAKE) spare-cells-left $(if $(SPARE_LEFT_JUDGED),spare-cells-left-bad) || status=1; \
 	$(ECO_MAKE) power-split power-sensor-rate || status=1; \
 	$(ECO_MAKE) ir-crossings current-density || status=1; \
