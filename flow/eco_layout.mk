@@ -81,7 +81,7 @@ eco-hold-bad: $(CLOCK_NETS)
 
 # In the ECO's own folder the fill stage is the ECO, taken as built.
 ifneq ($(FLOW_DIR),$(ECO_DIR))
-$(ECO_KEY): $(FINAL_DIR)/final.def FORCE
+$(ECO_KEY): $(FINAL_DIR)/final.def $(if $(ECO_HOLD_CLOCKS),$(CLOCK_NETS)) FORCE
 	@$(KEY) $@ $(FINAL_DIR)/final.odb $(ECO_SCRIPT) $(BACKEND_COMMON) $(ECO_HOLD_KEY) -- $(THREADS)
 
 $(ECO_HOLD_DIR)/held.odb: $(FINAL_DIR)/final.def $(CLOCK_NETS) flow/eco_hold.tcl
