@@ -978,8 +978,15 @@ Spare cells and ECO 1
   gives 54 there, and run 011 had read its 54 as the script's nets alone
   (run 013).
 * Release 1.3's ECO moved the wiring of a clock net that its script did not
-  touch (run 013). *To be filled: which net, and what the move did to its
-  skew.*
+  touch, ``clknet_2_0_0__00434_`` (a level-7 branch of ``clk_core`` under
+  frame control's clock gate, 137 registers). The router moved 21 um of its
+  Metal5 trunk three tracks down with a Metal4 stub. The 30 registers below
+  that branch arrive 4.0 to 4.6 ps later at slow and 3.2 to 3.4 ps later at
+  fast, the net's own spread grew from 64.4 to 68.4 ps (slow) and 32.3 to
+  35.6 ps (fast), and the skew of ``clk_core`` from 229.7 to 231.9 ps (slow)
+  and 90.2 to 90.3 ps (fast) (run 015). The released grades keep their
+  layouts, so this stays. ``make eco-nets`` reports it there and judges
+  clock nets on the compact derivative only, whose ECO holds them.
 * Spare flops sit outside the scan chains with their clock tied low. A
   change that uses one must clock, reset and stitch it in metal, or the
   design is no longer full scan. ECO 1 uses none.
@@ -1026,8 +1033,26 @@ Verification
 * The sign-off's DRC treats the SRAMs as black boxes and does not check
   density. A manual run of the kit's full deck showed ``metal1_pin_Offgrid``
   markers inside the kit's own SRAM layouts.
-* The equivalence proof rests on 20,000 random cycles for 570 of 16,735
-  compare points (the divider's registers).
+* Equivalence is proved as a chain. The project's run proves each
+  variant's synthesized netlist, and ECO 1's patched netlist, equal to its
+  RTL, and only a zero exit counts. It decides all of its 2,304 compare
+  points (126 outputs, 1,860 SRAM pins and 318 clock-gate inputs, with
+  registers free, so the divider's 1,222 kept flops lie inside the cones of
+  those points) and leaves none open, on the 120 MHz and 140 MHz grades and
+  on both grades' ECO netlists (run 016). Two mutants of the divider, one in
+  the netlist and one in the RTL, each made it fail. The compact derivative
+  synthesizes the 120 MHz grade's netlist. The sign-off's ``equiv`` then
+  proves the final netlist equal to the synthesized one. Every variant's
+  sign-off runs both proofs for its base and its ECO.
+* The sign-off's direct comparison of the RTL with the final netlist leaves
+  568 of 16,735 registers to 20,000 random cycles. These are the registers
+  that capture a multiplier's product, among them the divider's entry
+  registers ``r3_divisor``, ``r3_remainder`` and ``r3_quotient`` of each
+  lane, and none of them lies inside a divider stage. That check is a second,
+  direct one beside the proved chain (568 at 120 MHz and 569 at 140 MHz in
+  run 016). The proved chain does not look for glitches on clocks and
+  resets, and it compares the functional mode alone, so scan rests on the
+  scan shift simulation.
 * One mutant survives the draw (``u_out_slice.in_ready`` stuck at 1). The
   state-out slice's ready output is unconnected at the top, and it differs
   from ``~full`` only in the first cycle after reset, when the stage before
