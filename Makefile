@@ -380,7 +380,7 @@ grade-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
 	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
 	$(MAKE) integration-trial integration-trial-bad || status=1; \
-	$(MAKE) picture-routed picture-units picture-spares picture-paths || status=1; \
+	$(MAKE) picture-routed picture-units picture-spares picture-paths picture-congestion || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 

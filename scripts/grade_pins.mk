@@ -12,7 +12,7 @@ GRADE_PINS_ORDER           ?= views/g140/$(DESIGN_TOP)_pins.csv
 GRADE_PINS_DIR             ?= build/grade_pins
 GRADE_PINS                  = python3 scripts/grade_pins.py
 
-.PHONY: grade-pins grade-pins-bad picture-paths
+.PHONY: grade-pins grade-pins-bad picture-paths picture-congestion
 
 grade-pins:
 	@for view in $(GRADE_PINS_LEF) $(GRADE_PINS_ORDER); do \
@@ -78,5 +78,24 @@ $(PATHS_DIR)/paths.png: $(FLOW_DIR)/final/final.def $(FLOW_DIR)/final/final_slow
 	  --paths $(PATHS_DIR)/paths_func_slow_max.rpt --count $(PATHS_COUNT) --picture $@ --report $(PATHS_DIR)/paths.rpt
 	head -n 11 $(PATHS_DIR)/paths.rpt
 	test -s $@
+
+# CONGESTION AT GLOBAL ROUTE
+# The global-route stage's first route is repeated on its input with the
+# same adjustments, and each gcell is coloured by the share of its busiest
+# layer's tracks that the route guides take.
+CONGESTION_DIR := $(FLOW_DIR)/picture_congestion
+
+picture-congestion: $(CONGESTION_DIR)/congestion.png
+
+$(CONGESTION_DIR)/congestion.png: $(FLOW_DIR)/repair/repair.odb $(FLOW_DIR)/global_route/global_route.odb \
+                                  scripts/congestion_guides.tcl scripts/picture_congestion.py flow/settings.tcl
+	rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	CONGESTION_DIR=$(CONGESTION_DIR) $(call run_pnr,scripts/congestion_guides.tcl,$(CONGESTION_DIR)/guides.log) \
+	  || { tail -n 5 $(CONGESTION_DIR)/guides.log; exit 1; }
+	$(call check_pnr_log,$(CONGESTION_DIR)/guides.log)
+	$(PATHS_PYTHON) scripts/picture_congestion.py --def $(PLACED_DIR)/placed.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	  --guides $(CONGESTION_DIR)/route.guide --layers $(CONGESTION_DIR)/layers.tsv \
+	  --title "global route, $(GRADE)" --picture $@ --report $(CONGESTION_DIR)/congestion.rpt
+	cat $(CONGESTION_DIR)/congestion.rpt
 
 .DEFAULT_GOAL := $(grade_pins_default_goal)
