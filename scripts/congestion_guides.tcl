@@ -1,6 +1,3 @@
-# The first global route of the global-route stage, repeated on the stage's
-# input with its layer adjustments, writes the route guides that the
-# congestion picture reads.
 set clock_tree_built 1
 set stage_input $::env(FLOW_DIR)/repair/repair.odb
 source flow/open_backend.tcl
