@@ -12,10 +12,9 @@ ECO_BENCH_DIR := $(GRADE_BUILD)/signoff-eco-bench
 
 .PHONY: eco-copy eco-model-test eco-bench
 
-# The copy is the same for every variant; a variant at other clocks than the
-# 120 MHz grade's gets its own description of it, with its clocks and
-# constraints.
-ifeq ($(GRADE_CLOCKS),120)
+# The copy is the same for every variant; a variant other than the 120 MHz
+# grade gets its own description of it, with its clocks and constraints.
+ifeq ($(GRADE),120)
 ECO_DESIGN := $(ECO_SRC)/design.json
 else
 ECO_DESIGN := $(GRADE_BUILD)/eco/design.json

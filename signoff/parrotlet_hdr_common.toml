@@ -1,5 +1,5 @@
-# Settings that both speed grades share. Each grade's own file includes this
-# one and that grade's locked limits; this file includes no limits.
+# Settings that every variant shares. Each variant's own file includes this
+# one and that variant's locked limits; this file includes no limits.
 related_clocks = [["clk_core", "clk_axil"]]
 
 [[macro]]

@@ -1,6 +1,6 @@
 include = "signoff/parrotlet_hdr_compact_variant.toml"
 name = "parrotlet_hdr-compact"
-design = "design.json"
+design = "build/compact/design.json"
 
 [files]
 synth = "build/compact/flow/synth/synth.v"

@@ -1,6 +1,6 @@
 include = "signoff/parrotlet_hdr_compact_variant.toml"
 name = "parrotlet_hdr-compact-eco"
-design = "build/eco/src/design.json"
+design = "build/compact/eco/design.json"
 
 [files]
 synth = "build/compact/eco/synth/synth.v"

@@ -1,6 +1,6 @@
 include = "signoff/parrotlet_hdr_compact_variant.toml"
 name = "parrotlet_hdr-compact-eco-paced"
-design = "build/eco/src/design.json"
+design = "build/compact/eco/design.json"
 
 # Power of ECO 1 on the sensor-rate run, with gaps between lines and frames.
 # A configuration can include no other that sets a name, so the ECO's files

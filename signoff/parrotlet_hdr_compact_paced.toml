@@ -1,6 +1,6 @@
 include = "signoff/parrotlet_hdr_compact_variant.toml"
 name = "parrotlet_hdr-compact-paced"
-design = "design.json"
+design = "build/compact/design.json"
 
 # Power on the sensor-rate run, with gaps between lines and frames. A
 # configuration can include no other that sets a name, so the derivative's
