@@ -19,10 +19,11 @@ spare-cells-placed: $(PLACED_DIR)/placed.odb
 	$(SPARE_CHECK) --def $(PLACED_DIR)/placed.def --report $(SPARE_CHECK_DIR)/placed.rpt
 
 # The check must fail on the same layout less the cluster beside the level
-# memory's pin edge. The 140 MHz grade also covers the gaps of its rows, so
-# that a neighbour stands in for any one cluster, and it loses every cluster
-# within the bound of the middle of that edge instead.
-SPARE_REMOVED := $(if $(filter 140,$(GRADE)),scripts/spare_hole.py --remove --within 135,tests/cases/spare_cluster_removed.py)
+# memory's pin edge. The 140 MHz grade and the compact derivative also cover
+# the gaps of their rows, so that a neighbour stands in for any one cluster,
+# and they lose every cluster within the bound of the middle of that edge
+# instead.
+SPARE_REMOVED := $(if $(filter 140 compact,$(GRADE)),scripts/spare_hole.py --remove --within 135,tests/cases/spare_cluster_removed.py)
 
 spare-cells-bad: $(FINAL_DIR)/final.def
 	mkdir -p $(SPARE_CHECK_DIR)

@@ -20,10 +20,17 @@ def main():
 
     text = open(args.source).read()
     dbu = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    level = re.search(r"^\s*- \S+ " + args.level_macro + r" .*?\( (-?\d+) (-?\d+) \)", text, re.M)
+    level = re.search(r"^\s*- \S+ " + args.level_macro + r" .*?\( (-?\d+) (-?\d+) \) (\w+)", text, re.M)
     if not level:
         sys.exit(f"spare hole: no {args.level_macro} in {args.source}")
-    aim_x, aim_y = int(level.group(1)) / dbu + 208.0, int(level.group(2)) / dbu
+    # Unrotated, the pins face south; turned, they face west or east.
+    x, y, orientation = int(level.group(1)) / dbu, int(level.group(2)) / dbu, level.group(3)
+    if orientation in ("N", "FN"):
+        aim_x, aim_y = x + 208.0, y
+    elif orientation in ("FW", "E"):
+        aim_x, aim_y = x, y + 208.0
+    else:
+        sys.exit(f"spare hole: the level memory stands {orientation}, with no pin edge towards the logic")
 
     places = {}
     for name, x, y in re.findall(r"^\s*- (" + args.prefix + r"_\d+)_\S+ \S+ .*?\( (-?\d+) (-?\d+) \)", text, re.M):
