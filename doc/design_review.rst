@@ -13,7 +13,9 @@ Release 1.2 could take no change after release in metal alone, and E1 to E6
 put spare cells into the base layers and made the first change, ECO 1, on
 them (release 1.3). The frozen RTL did not change. A reading of release 1.3 gave F1 to F4, and
 a review of the plan for the 140 MHz grade G1 to G5 (release 1.4). A
-reading of release 1.4's documents gave the J findings.
+reading of release 1.4's documents gave J1 to J6, and a review of the plan
+for the compact derivative K1 to K5. The derivative's own work is entered as
+A1 to A6 (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -513,3 +515,86 @@ reading of release 1.4's documents gave the J findings.
        release run draws the pictures again.
      - ``make picture-eco``, ``make GRADE=140 picture-eco``; ``make
        eco-nets`` gives the sign-off's count
+   * - J4
+     - The README said that the equivalence proof rests on 20,000 random
+       cycles for 570 compare points, the divider's registers. That figure
+       is the sign-off's direct comparison of the RTL with the final
+       netlist, and its points are not the divider's.
+     - medium
+     - The project's run proves each synthesized netlist, ECO 1's
+       included, equal to its RTL with all 2,304 compare points decided and
+       none open, and two mutants of the divider (netlist and RTL) each
+       made it fail. The sign-off's ``equiv`` proves the final netlist
+       equal to the synthesized one. The 568 or 569 registers that the
+       direct comparison leaves to random cycles capture multiplier
+       products, the divider's three entry registers among them, and none
+       lies in a divider stage. Every variant's sign-off now runs the proof
+       for its base and its ECO (*Parrotlet-HDR integration notes*,
+       Limitations).
+     - ``make equiv`` in ``make grade-signoff`` and ``make eco-signoff``;
+       run 016
+   * - J6
+     - ``make eco-nets`` found a clock net among the 61 nets that release
+       1.3's ECO changed, and nobody had said which or what it did.
+     - low
+     - It is ``clknet_2_0_0__00434_``, a level-7 branch of ``clk_core``
+       under frame control's clock gate. The router moved 21 um of its
+       Metal5 trunk three tracks down. Its 30 registers below the jog arrive
+       4.0 to 4.6 ps later at slow and 3.2 to 3.4 ps later at fast, and the
+       skew of ``clk_core`` grew from 229.7 to 231.9 ps (slow) and 90.2 to
+       90.3 ps (fast). The released grades keep their layouts, and the
+       integration notes list it among the limitations.
+     - ``make eco-nets`` and ``make clock-tree-report`` on base and ECO;
+       run 015
+   * - K1
+     - A clock-net rule in ``make eco-nets`` that also held release 1.3's
+       ECO would fail the release run, and the unchanged ECO script holds
+       no net while it reroutes.
+     - medium
+     - The compact derivative's ECO holds every clock net as special
+       wiring before the unchanged script runs and puts the base's wiring
+       back afterwards. A trial on the 120 MHz grade showed the router
+       leaving all 1,167 held clock nets alone, where the free ECO moved
+       one. ``make eco-nets`` judges clock nets on the derivative alone and
+       only reports them on the grades, whose ECOs rebuild byte for byte.
+       The trial also showed that held trunks move clock arrivals through
+       coupling to new wires (up to 26 ps later at slow), so the ECO's
+       sign-off still judges clock timing.
+     - ``make eco-hold-trial`` (run 015 and the compact ECO's sign-off),
+       ``make eco-nets-bad`` (one ``clk_core`` segment one track up),
+       ``make eco-hold-bad``
+   * - K2
+     - The derivative would inherit the 120 MHz grade's spare plan, which
+       leaves XNOR2 269 um away after ECO 1.
+     - medium
+     - The derivative takes the 140 MHz grade's spare plan (keep-clear,
+       covered rows, reserve for ECO 1) and judges the reach after ECO 1.
+     - ``make VARIANT=compact spare-cells-left spare-cells-left-bad`` in
+       the ECO's sign-off
+   * - K3
+     - The floorplan check read only top-level settings and fixed the level
+       memory's corner, so it would fail the derivative or the grades.
+     - medium
+     - The floorplan stage writes its resolved targets, channel widths and
+       every macro's place and pin edge into its report, and the check reads
+       them from there. Each variant gets a moved macro as a bad input, and
+       the derivative a smaller outline of its own.
+     - ``make check-floorplan check-floorplan-bad check-outline-bad`` for
+       every variant in CI
+   * - K4
+     - Nothing failed below the kept margin, so a base at +0.30 ns would
+       have been signed off with a spare reach of about 75 um.
+     - medium
+     - The derivative's locked limits hold setup at slow to +0.417 ns as a
+       goal, which the sign-off judges.
+     - the goal ``setup_slack_ns`` in the compact configurations' sign-off
+   * - K5
+     - The grades' pin comparison also compares positions, outline size and
+       the straps, so it cannot hold for another outline.
+     - medium
+     - ``make variant-pins`` compares signal pins by name, direction,
+       layer, size, edge and rank along the edge, supply straps by layer,
+       width, pitch and offset from the core's west edge, and the LEF's
+       SIZE with the outline, and the pin order without positions.
+     - ``make variant-pins-bad`` (a pin on another edge, two neighbours
+       swapped, a strap off pitch, and four more)
