@@ -314,7 +314,7 @@ ci:
 	$(MAKE) signoff-bench
 	$(MAKE) eco-model-test
 	$(MAKE) eco-bench
-	$(MAKE) grade-pins-bad
+	$(MAKE) grade-pins-bad variant-pins variant-pins-bad
 	$(MAKE) ci-flow
 	$(GRADE_MAKE) GRADE=140 signoff-bench
 	$(GRADE_MAKE) GRADE=140 ci-flow
