@@ -23,10 +23,13 @@ integration-trial: $(HANDOFF_WORK_DIR)/views.done
 	python3 flow/integration_check.py $(INTEGRATION_DIR)/summary.rpt > $(INTEGRATION_DIR)/check.rpt; \
 	  status=$$?; cat $(INTEGRATION_DIR)/check.rpt; exit $$status
 
-# The trial must fail on an abstract whose obstruction covers one south pin.
+# The trial must fail on an abstract whose obstruction covers one south pin,
+# which stands elsewhere in the compact derivative's outline.
+INTEGRATION_BAD_SED := tests/cases/integration_pin_buried$(if $(filter compact,$(GRADE)),_compact).sed
+
 integration-trial-bad: $(HANDOFF_WORK_DIR)/views.done
 	rm -rf $(INTEGRATION_BAD_DIR) && mkdir -p $(INTEGRATION_BAD_DIR)
-	sed -f tests/cases/integration_pin_buried.sed $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
+	sed -f $(INTEGRATION_BAD_SED) $(HANDOFF_DIR)/$(DESIGN_TOP).lef \
 	  > $(INTEGRATION_BAD_DIR)/$(DESIGN_TOP).lef
 	! cmp -s $(HANDOFF_DIR)/$(DESIGN_TOP).lef $(INTEGRATION_BAD_DIR)/$(DESIGN_TOP).lef
 	$(call run_trial,$(INTEGRATION_BAD_DIR)/$(DESIGN_TOP).lef,$(INTEGRATION_BAD_DIR))
