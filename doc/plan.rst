@@ -2032,6 +2032,125 @@ the logic clusters kept and the reach clusters scaled to the open rows.
 Spares are placed after global placement, so they are not in the
 floorplan's 64.6% and add 1.8 to 2.0 points after it.
 
+Closure
+~~~~~~~
+
+The first arrangement met timing at once. Its global route overflowed at
+the X channel's mouth, where the lanes that the band cannot hold spilled
+into the channel. The noise table's read logic (its AND-OR selects and
+entry registers) stood 40 to 120 um up the X channel, and its wiring to both
+lanes' table addresses crossed the mouth beside the pair's own nets. We
+judged each change at global route (run 016). Placed timing is at slow with
+ideal clocks, global-route timing with the stage's estimates after its
+repair.
+
+.. list-table:: Compact derivative, attempts at global route
+   :header-rows: 1
+
+   * - attempt
+     - overflow (tracks)
+     - setup at global route (slow)
+     - where, or what failed
+   * - the plan's arrangement, 150 um channels, mouth blockage 40 um up
+       the channel at 50%
+     - 93 (84 on Metal2)
+     - +0.470 ns
+     - X channel, 40 to 70 um above the mouth, noise table; routed clean
+       in 32 s, final setup +0.827 ns and hold +0.030 ns
+   * - mouth blockage 80 um up at 30%
+     - 7
+     - +0.389 ns
+     - X channel just above the blockage, noise table again
+   * - and placement density 0.68
+     - (clock tree)
+     -
+     - ``clk_core`` spread 0.383 ns, over the 0.30 ns limit
+   * - mouth blockage 120 um up at 30%
+     - 40
+     - +0.694 ns
+     - X channel just above the blockage
+   * - 80 um at 30%, Metal2 adjustment 0.55
+     - 8
+     - +0.296 ns
+     - X channel
+   * - 80 um at 30%, the noise table held to the band by a region
+     - (placement)
+     -
+     - the placer closes a region to every other cell, and the rest did
+       not fit (114%)
+   * - 80 um at 30%, placement density 0.65
+     - (clock tree)
+     -
+     - ``clk_core`` spread 0.355 ns
+   * - the pairs 70 um off the west edge, level channel 70.74 um
+     - 75
+     - +0.635 ns
+     - the Z channel's mouth, where the table moved
+   * - the same with the mouth blockage 80 um up at 30%
+     - 103
+     - +0.612 ns
+     - Z channel
+   * - 80 um at 30%, routability-driven placement
+     - 15
+     - +0.434 ns
+     - X channel
+   * - 80 um at 30%, Metal2 adjustment 0.5
+     - 3
+     - +0.393 ns
+     - X channel, just above the blockage
+   * - Metal2 adjustment 0.5 alone
+     - 8
+     - +0.567 ns
+     - X channel mouth
+   * - 80 um at 20%, Metal2 adjustment 0.5 (built)
+     - 0
+     - +0.654 ns
+     - none
+
+The built derivative keeps the plan's arrangement. Its mouth blockages
+reach 80 um up each channel at 20%, and Metal2 keeps half its tracks in
+reserve where the grades keep 0.65, which the first attempt's clean detailed
+route in 32 s allows. The noise table still stands partly in the X channel,
+and ``doc/images/congestion_compact.png`` shows its mouth as the busiest
+place.
+
+As built
+~~~~~~~~
+
+.. list-table:: Compact derivative against the 120 MHz grade, base layouts
+   :header-rows: 1
+
+   * - figure
+     - 120 MHz grade
+     - compact derivative
+   * - core
+     - 3.001 mm2
+     - 2.405 mm2
+   * - utilization at the start, routed
+     - 52%, 54.6%
+     - 64.6%, 68.4%
+   * - global-route overflow
+     - 0
+     - 0
+   * - setup at slow, sign-off
+     - +0.840 ns
+     - +1.129 ns
+   * - spares
+     - 2,926 in 133 clusters
+     - 2,845 in 127 clusters (1.44% of the core)
+   * - wire
+     - 2.08 m
+     - 2.17 m
+   * - workload power, sign-off
+     - 40.78 mW
+     - 41.67 mW
+
+The spare plan placed fewer spares than the 1.8 to 2.0% estimated, because
+the derivative has fewer reach clusters in its smaller core, and the reach
+still holds within 135 um at placement. Setup keeps 0.71 ns above the kept
+margin. Power misses the locked 40.8 mW by 2%, set by the clock tree and the
+mouth blockages (run 016), and stays open.
+
 Size
 ----
 

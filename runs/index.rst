@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 016
+     - Give the compact derivative and its ECO their own design descriptions (ecc1898)
+     - GDS of the compact derivative and of ECO 1 with its clock nets held, 13 attempts at global route and 3 at power, sign-off of both with --record
+     - 1.129; ECO 1.132
+     - 0.000
+     - 0.082; ECO 0.091
+     - 0
+     - 0
+     - 2.405
+     - compact derivative: every check but the power goal (41.67 mW, 41.71 after ECO 1, against 40.8)
    * - 015
      - Add make eco-hold-trial (78709dc)
      - GDS of the 120 MHz grade and of ECO 1, released and with its 1,167 clock nets held; ECO 1 rebuilt byte for byte on both grades
