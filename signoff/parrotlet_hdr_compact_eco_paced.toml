@@ -11,4 +11,4 @@ def = "build/compact/eco/final/final.def"
 gds = "build/compact/eco/gds/parrotlet_hdr.gds"
 
 [power]
-workload = "test=paced,cases=cases"
+workload = "test=paced,cases=cases,period_ns=8.333"

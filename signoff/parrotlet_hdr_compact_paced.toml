@@ -11,4 +11,4 @@ def = "build/compact/flow/final/final.def"
 gds = "build/compact/flow/gds/parrotlet_hdr.gds"
 
 [power]
-workload = "test=paced"
+workload = "test=paced,period_ns=8.333"
