@@ -598,3 +598,64 @@ A1 to A6 (release 1.5).
        SIZE with the outline, and the pin order without positions.
      - ``make variant-pins-bad`` (a pin on another edge, two neighbours
        swapped, a strap off pitch, and four more)
+   * - A1
+     - The compact outline (1,989.60 x 1,243.62 um) cannot hold release
+       1.4's north row, which needs about 2,075 um.
+     - high
+     - The plan's section *Compact derivative* budgets the outline before
+       any script: channels sized from their cells and mouth tracks (150 um
+       kept; 115 um would fill the Z mouth to 72%), the level memory turned
+       into the north-east corner with a channel of its own because its
+       read data feeds the window sums beside the Y pair, the lanes' band of
+       424.7 um, pin pitches of 10.668 and 2.677 um, straps at the grades'
+       pitch and offset, and the 140 MHz grade's spare plan.
+     - floorplan report: 64.6% at the start (65% +- 1), run 016
+   * - A2
+     - One floorplan script and one floorplan check must serve three builds
+       with different outlines and macro places.
+     - medium
+     - The variant's settings select its outline, north row, level memory
+       orientation, mouth blockages, routing reserve and spare plan. The
+       floorplan stage writes what it resolved into its report, which the
+       check reads. The grades rebuilt their final DEFs byte for byte.
+     - ``make check-floorplan check-floorplan-bad check-outline-bad`` and
+       the compact flow through placement in CI; run 016
+   * - A3
+     - The derivative must meet the 120 MHz grade's targets in less room.
+     - high
+     - Thirteen attempts at global route cleared the X mouth's overflow
+       (93 to 0) with deeper, emptier mouth blockages and half of Metal2
+       kept in reserve. Setup +1.129 ns and hold +0.082 ns at sign-off.
+       Workload power is 41.67 mW against the locked 40.8 mW after three
+       attempts on the clock tree and the placement, and stays open.
+     - sign-off of ``parrotlet_hdr-compact`` (runs 016 and 017),
+       ``signoff/pending``
+   * - A4
+     - ECO 1 on the derivative must change no clock net's wiring.
+     - high
+     - The ECO's make include holds 1,124 clock nets while the unchanged
+       script runs. It changed 58 nets, the script's 53 and five Metal5
+       neighbours over the Z and Y pairs, and no clock net. Cells added,
+       removed, moved and resized are 0 at sign-off.
+     - ``make eco-nets`` (clock nets judged), ``eco-nets-bad``,
+       ``eco-hold-trial``, ``spare-cells-left`` with its bad input; runs
+       016 and 017
+   * - A5
+     - The SoC needs the derivative's views and a proof that its pins match
+       the 120 MHz grade's in another outline.
+     - medium
+     - ``views/compact/`` holds the ECO's views with a manifest, covered by
+       ``[[rebuilt]]``, and ``make variant-pins`` compares pins by edge and
+       rank, straps by pitch and offset, and SIZE with the outline. The
+       integration notes' *Variants* section says which views belong to
+       which variant.
+     - ``make variant-pins variant-pins-bad`` in CI and in ``make signoff``
+   * - A6
+     - Release 1.5 must sign off all six configurations from a clean
+       checkout.
+     - high
+     - ``make signoff SIGNOFF_FLAGS=--release`` builds the three variants
+       and their ECOs side by side. Run 017 gave SIGNOFF PASS for both
+       grades' bases and failed the compact base on its power goal, and was
+       stopped before the ECO sign-offs ended. Release 1.5 is not made.
+     - run 017 (stopped)

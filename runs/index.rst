@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 017
+     - Record run 016 (5054066)
+     - release run of three variants, stopped before the ECO sign-offs; SIGNOFF PASS for both grades' bases, FAIL for the compact base on power
+     - 0.840 (120 MHz), 0.588 (140 MHz), 1.129 (compact)
+     - 0.000
+     - 0.054, 0.070, 0.082
+     - 0
+     - 0
+     - 3.001, 2.405
+     - not a release
    * - 016
      - Give the compact derivative and its ECO their own design descriptions (ecc1898)
      - GDS of the compact derivative and of ECO 1 with its clock nets held, 13 attempts at global route and 3 at power, sign-off of both with --record
