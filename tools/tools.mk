@@ -28,7 +28,14 @@ check_pnr_log = if grep -E '$(PNR_UNMATCHED)' $(1); then echo "$(1): constraints
 # The layout tool's tree builder trades skew for timing unless it is bounded.
 # Its leaves aim at 150 ps at the register clock pins (slow corner) in place of
 # the libraries' 84 ps, so that sg13g2_inv_2 drives a full cluster of eight.
-CTS_TOOL_OPTIONS := -max_skew 0.1 -max_slew 0.15
+# A variant may name another aim (CLOCK_LEAF_SLEW_NS).
+CLOCK_LEAF_SLEW_NS ?= 0.15
+CTS_TOOL_OPTIONS := -max_skew 0.1 -max_slew $(CLOCK_LEAF_SLEW_NS)
+
+# The layout tool's commands for power-aware steps, which flow/settings.tcl
+# turns on for a variant.
+POWER_STEPS_HOOK := tools/power_steps.tcl
+export POWER_STEPS_HOOK
 
 # laypnr stamps this on the first line of every view it writes, with its name
 # and version. The release copies of the views carry a line of their own.
