@@ -80,7 +80,7 @@ include scripts/grade_budget.mk
 include eco/eco.mk
 
 KEY          := python3 flow/stage_key.py
-STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(FUNC_SDC)
+STAGE_COMMON := flow/settings.tcl flow/open_stage.tcl $(POWER_STEPS_HOOK) $(FUNC_SDC)
 
 # $(call timed,DIR,COMMAND): runs the command and keeps its wall time in DIR/runtime_ms
 timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start) / 1000000)) > $(1)/runtime_ms; exit $$status

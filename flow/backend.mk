@@ -19,7 +19,7 @@ FINAL_DIR        := $(FLOW_DIR)/final
 GDS_DIR          := $(FLOW_DIR)/gds
 CLOCK_REPORT_DIR := $(FLOW_DIR)/clock_report
 
-BACKEND_COMMON = flow/settings.tcl flow/open_backend.tcl $(FUNC_SDC) $(SHIFT_SDC)
+BACKEND_COMMON = flow/settings.tcl flow/open_backend.tcl $(POWER_STEPS_HOOK) $(FUNC_SDC) $(SHIFT_SDC)
 GDS_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 CELL_GDS      := $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
                  $(KIT_DIR)/sg13g2_sram/gds/$(LINE_MACRO).gds \

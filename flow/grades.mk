@@ -59,6 +59,9 @@ GRADE_OUTLINE_BAD      := tests/cases/floorplan_outline_small_compact.tcl
 # the 120 MHz grade's workload and paced figures after ECO 1 (run 014)
 GRADE_WORKLOAD_TARGET_MW := 40.8
 GRADE_PACED_TARGET_MW  := 30.23
+# Its tree's leaves aim at 200 ps at the register clock pins (slow corner),
+# which draws less power than the grades' 150 ps (plan, Compact derivative).
+CLOCK_LEAF_SLEW_NS     := 0.2
 # A metal ECO here holds the clock nets while it reroutes, and its reach
 # after the ECO is judged.
 ECO_HOLD_CLOCKS        := 1

@@ -29,6 +29,13 @@ dict for {corner libraries} $corner_libraries {
 read_sdc -mode shift $shift_sdc
 set_mode func
 
+# POWER-AWARE STEPS
+# The settings say whether the steps price power; the tool layer's hook holds
+# the commands, which last one session, so every stage sources it.
+if {$power_aware_steps} {
+  source $::env(POWER_STEPS_HOOK)
+}
+
 source $rc_settings
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 

@@ -6,6 +6,13 @@ foreach lib $slow_liberty {
   read_liberty $lib
 }
 read_sdc $func_sdc
+
+# POWER-AWARE STEPS
+# The settings say whether the steps price power; the tool layer's hook holds
+# the commands, which last one session, so every stage sources it.
+if {$power_aware_steps} {
+  source $::env(POWER_STEPS_HOOK)
+}
 source $rc_settings
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 

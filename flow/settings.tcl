@@ -187,6 +187,18 @@ if {$::env(GRADE) eq "140"} {
 }
 set tree_balance_limit 0.08          ;# between the mean register arrivals of the two clocks, ns
 
+# power-aware steps
+# Placement and repair may price power beside area and timing: registers are
+# lined up for their clock and their clock pins priced, and the switching of
+# each net is priced from a simulation with random inputs. The commands are
+# the layout tool's own and stand in its hook. The compact derivative takes
+# them, since its tree and lanes drew 0.9 mW over the 120 MHz grade's figure
+# (plan, Compact derivative).
+set power_aware_steps 0
+if {$::env(GRADE) eq "compact"} {
+  set power_aware_steps 1
+}
+
 # timing repair
 set setup_margin 0.05
 set hold_margin  0.10                ;# the SRAMs' hold times need it
@@ -198,9 +210,11 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # The compact derivative's lanes spill into the channels, and the noise
 # table's read logic stands in the X channel above the mouth blockage, where
 # Metal2 overflowed at 0.65. Its detailed routing took 32 s with no marker at
-# that overflow, so Metal2 keeps less in reserve there.
+# that overflow, so Metal2 keeps less in reserve there. Power-aware placement
+# draws the lanes' busiest nets closer together, and left 1 to 3 tracks over
+# at 0.5, so Metal2 keeps 0.45.
 if {$::env(GRADE) eq "compact"} {
-  set route_adjustments {Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+  set route_adjustments {Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 }
 set antenna_diode     sg13g2_antennanp
 set antenna_margin    10             ;# percent below the allowed ratios
