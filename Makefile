@@ -90,7 +90,7 @@ timed = start=$$(date +%s%N); $(2); status=$$?; echo $$((($$(date +%s%N) - start
 
 .PHONY: all model signoff grade-signoff synth equiv floorplan scan grid global-place spares placed-netlist equiv-placed place timing picture \
         check-floorplan check-floorplan-bad check-outline-bad check-constraints model-test signoff-bench signoff-early \
-        ci ci-flow clean-flow FORCE
+        ci ci-flow $(CI_BUILDS:%=ci-build-%) clean-flow FORCE
 FORCE:
 
 all: timing picture
@@ -307,8 +307,16 @@ model:
 ci-flow: equiv equiv-placed timing check-constraints check-floorplan check-floorplan-bad check-outline-bad signoff-early \
          spare-cells-placed spare-cells-placed-bad
 
-# Sub-makes keep this order under -j, and the first failure ends the run.
+# The three builds run side by side, each in its own folder and with its own
+# make, whose steps keep their order and stop at the first failure. Each
+# build's output is printed whole when it ends, and a failure in any of them
+# fails the run.
+CI_BUILDS := 120 140 compact
+
 ci:
+	$(MAKE) -j $(words $(CI_BUILDS)) --output-sync=recurse $(CI_BUILDS:%=ci-build-%)
+
+ci-build-120:
 	$(MAKE) model-test
 	$(MAKE) shadow-hold shadow-hold-bad
 	$(MAKE) signoff-bench
@@ -316,8 +324,12 @@ ci:
 	$(MAKE) eco-bench
 	$(MAKE) grade-pins-bad variant-pins variant-pins-bad
 	$(MAKE) ci-flow
+
+ci-build-140:
 	$(GRADE_MAKE) GRADE=140 signoff-bench
 	$(GRADE_MAKE) GRADE=140 ci-flow
+
+ci-build-compact:
 	$(GRADE_MAKE) GRADE=compact ci-flow
 
 # SIGN-OFF
