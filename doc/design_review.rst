@@ -619,27 +619,32 @@ A1 to A6 (release 1.5).
        floorplan stage writes what it resolved into its report, which the
        check reads. The grades rebuilt their final DEFs byte for byte.
      - ``make check-floorplan check-floorplan-bad check-outline-bad`` and
-       the compact flow through placement in CI; run 016
+       the compact flow through placement in CI, whose three builds run side
+       by side in 15.4 minutes; runs 016 and 018
    * - A3
      - The derivative must meet the 120 MHz grade's targets in less room.
      - high
      - Thirteen attempts at global route cleared the X mouth's overflow
-       (93 to 0) with deeper, emptier mouth blockages and half of Metal2
-       kept in reserve. Setup +1.129 ns and hold +0.082 ns at sign-off.
-       Workload power is 41.67 mW against the locked 40.8 mW after three
-       attempts on the clock tree and the placement, and stays open.
-     - sign-off of ``parrotlet_hdr-compact`` (runs 016 and 017),
-       ``signoff/pending``
+       (93 to 0) with deeper, emptier mouth blockages and Metal2 kept in
+       reserve. Power-aware placement and repair and a 200 ps leaf aim then
+       took workload power from 41.67 to 40.98 mW (paced 30.85 to 30.35 mW),
+       with setup +0.988 ns and hold +0.055 ns at sign-off and overflow 0.
+       The locked 40.8 mW is missed by 0.18 mW after twenty attempts on the
+       tree, the placement, the blockages and the routing, and stays open.
+     - sign-off of ``parrotlet_hdr-compact`` with ``--record`` (runs 016
+       and 018), ``make power-split``, ``signoff/pending``
    * - A4
      - ECO 1 on the derivative must change no clock net's wiring.
      - high
-     - The ECO's make include holds 1,124 clock nets while the unchanged
-       script runs. It changed 58 nets, the script's 53 and five Metal5
-       neighbours over the Z and Y pairs, and no clock net. Cells added,
-       removed, moved and resized are 0 at sign-off.
+     - The ECO's make include holds the clock nets (1,236 on the layout of
+       run 018) while the unchanged script runs. It changed 53 nets, the
+       script's 52 and one Metal5 neighbour over the Y pair, and no clock
+       net; without the hold it moved ``clknet_3_2__f__00490_``. Cells
+       added, removed, moved and resized are 0 at sign-off, and the reach
+       left after the ECO is 117 um.
      - ``make eco-nets`` (clock nets judged), ``eco-nets-bad``,
        ``eco-hold-trial``, ``spare-cells-left`` with its bad input; runs
-       016 and 017
+       016 and 018
    * - A5
      - The SoC needs the derivative's views and a proof that its pins match
        the 120 MHz grade's in another outline.
@@ -657,5 +662,8 @@ A1 to A6 (release 1.5).
      - ``make signoff SIGNOFF_FLAGS=--release`` builds the three variants
        and their ECOs side by side. Run 017 gave SIGNOFF PASS for both
        grades' bases and failed the compact base on its power goal, and was
-       stopped before the ECO sign-offs ended. Release 1.5 is not made.
-     - run 017 (stopped)
+       stopped before the ECO sign-offs ended. The release bars leave no
+       item open, so the compact configurations cannot pass them while the
+       power goal is missed; no release run was made on run 018's layouts.
+       Release 1.5 is not made.
+     - run 017 (stopped); run 018 (records)

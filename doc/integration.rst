@@ -445,11 +445,11 @@ as it crosses the grades' straps.
    * - power, workload / paced run (typical)
      - 40.79 / 30.23 mW
      - 47.81 / 35.41 mW
-     - 41.71 mW after ECO 1, over its locked 40.8 mW (run 016) / 30.85 mW on the base, over its 30.23 mW target (run 017)
+     - 41.02 mW after ECO 1, over its locked 40.8 mW / 30.37 mW after ECO 1, over its 30.23 mW target (run 018)
    * - energy per pixel at the workload
      - 0.170 nJ
      - 0.171 nJ
-     - 0.174 nJ
+     - 0.171 nJ
 
 Each variant also has a paced sign-off configuration for its base and its
 ECO, which measures the power of the paced run.
@@ -931,26 +931,28 @@ below stay thin or unchecked.
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-* Its workload power is 41.67 mW on the base and 41.71 mW after ECO 1,
-  over the locked 40.8 mW. Its clock tree draws 0.55 mW more than the
-  120 MHz grade's, on longer leaf wires in the lower register band, and the
-  mouth blockages that clear its global route add 0.47 mW. A tree of
-  inverters alone, smaller sink clusters and the first arrangement's
-  blockages gave 41.80, 42.28 and 41.20 mW (run 016). The miss stays open.
-  The paced run draws 30.85 mW on the base, over the project's 30.23 mW
-  target for it (run 017).
-* It has not been released. The release run of the three variants was
-  stopped before the ECO sign-offs ended (run 017), so its ECO was signed
-  off only in run 016, without the release bars and before its views were
-  committed, and its reach after ECO 1, its timing models and its register
-  file read timing were not measured.
+* Its workload power is 40.98 mW on the base and 41.02 mW after ECO 1,
+  over the locked 40.8 mW. Its placement and repair price power and its
+  tree's leaves aim at 200 ps, which took the base down from 41.67 mW (run
+  016); the tree now draws what the 120 MHz grade's does, and the 0.2 mW
+  left is in the flops' output nets and the logic, on 2.25 m of signal wire
+  against the grade's 2.08 m. Twenty attempts are in runs 016 and 018. The
+  miss stays open. The paced run draws 30.37 mW after ECO 1, over the
+  project's 30.23 mW target for it.
+* It has not been released: the release bars leave no item open, so it
+  cannot pass them while its power misses. Its base and ECO were signed off
+  with ``--record`` (every check but the power goal passed) and every
+  project check ran on both (run 018), but no release run was made on
+  these layouts.
+* Its power-aware placement prices power beside area and timing, which
+  leaves setup at +0.988 ns, 0.14 ns below run 016's.
 * Its global route clears the X channel's mouth with 20% mouth blockages
-  reaching 80 um up the channels and half of Metal2 in reserve, where the
+  reaching 80 um up the channels and 0.45 of Metal2 in reserve, where the
   grades keep 0.65. The noise table's read logic still stands partly in
   the X channel, the busiest place on the congestion map.
-* ECO 1 took its window-sum XOR2 and XNOR2 from a cluster 320 to 334 um
+* ECO 1 took its window-sum XOR2 and XNOR2 from a cluster 322 to 349 um
   from their registers, which stand in the Z channel where no spare may go.
-  The paths keep more than 1 ns of slack at the ECO's final stage.
+  The paths keep +2.496 ns of setup or more at the ECO's final stage.
 * Held clock nets keep their wiring, but the ECO's new wires beside them
   move clock arrivals by coupling (up to 26 ps on the 120 MHz trial).
 

@@ -2108,11 +2108,28 @@ repair.
      - none
 
 The built derivative keeps the plan's arrangement. Its mouth blockages
-reach 80 um up each channel at 20%, and Metal2 keeps half its tracks in
+reach 80 um up each channel at 20%, and Metal2 keeps 0.45 of its tracks in
 reserve where the grades keep 0.65, which the first attempt's clean detailed
 route in 32 s allows. The noise table still stands partly in the X channel,
 and ``doc/images/congestion_compact.png`` shows its mouth as the busiest
 place.
+
+That first closed build drew 41.67 mW at the workload against the locked
+40.8 mW: its tree builder had kept the tree to buffers, where the 120 MHz
+grade's tree is mostly inverters, and its clock nets were 8% longer. Three
+attempts on the tree and the blockages did not close it (run 016). The
+derivative's placement and repair now price power beside area and timing
+(2% of area for 1% of power, and 4% for 1% of period), with a power test on
+random inputs that prices each net's switching, and the tree's leaves aim at
+200 ps at the register clock pins where the grades aim at 150 ps. The
+priced placement draws the lanes' busiest nets closer, which left 1 to 3
+tracks over at the X channel's mouth with a Metal2 reserve of 0.5, so the
+derivative keeps 0.45. That took the power to 40.98 mW and the paced run
+from 30.85 to 30.35 mW. Twenty attempts are recorded in run 018. The last
+0.18 mW is not closed: the tree now draws what the grade's does, and the
+rest is the flops' output nets and the logic, where the derivative's
+signal wiring is longer. Attempts that went lower either overflowed at
+global route or left setup about 0.1 ns above the kept margin.
 
 As built
 ~~~~~~~~
@@ -2128,28 +2145,28 @@ As built
      - 2.405 mm2
    * - utilization at the start, routed
      - 52%, 54.6%
-     - 64.6%, 68.4%
+     - 64.6%, 68.2%
    * - global-route overflow
      - 0
      - 0
    * - setup at slow, sign-off
      - +0.840 ns
-     - +1.129 ns
+     - +0.988 ns
    * - spares
      - 2,926 in 133 clusters
-     - 2,845 in 127 clusters (1.44% of the core)
+     - 2,919 in 129 clusters (1.47% of the core)
    * - wire
      - 2.08 m
-     - 2.17 m
+     - 2.25 m
    * - workload power, sign-off
      - 40.78 mW
-     - 41.67 mW
+     - 40.98 mW
 
 The spare plan placed fewer spares than the 1.8 to 2.0% estimated, because
 the derivative has fewer reach clusters in its smaller core, and the reach
-still holds within 135 um at placement. Setup keeps 0.71 ns above the kept
-margin. Power misses the locked 40.8 mW by 2%, set by the clock tree and the
-mouth blockages (run 016), and stays open.
+still holds within 135 um, at placement, on the routed base and after ECO 1
+(117 um). Setup keeps 0.57 ns above the kept margin. Power misses the locked
+40.8 mW by 0.45%, on the longer signal wiring, and stays open (run 018).
 
 Size
 ----

@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 018
+     - Give the compact derivative power-aware placement and repair (94e1c79)
+     - GDS of the compact derivative and of ECO 1 with its clock nets held, 20 attempts at power, sign-off of both with --record, every project check
+     - 0.988; ECO 0.988
+     - 0.000
+     - 0.055; ECO 0.055
+     - 0
+     - 0
+     - 2.405
+     - compact derivative: every check but the power goal (40.98 mW, 41.02 after ECO 1, against 40.8)
    * - 017
      - Record run 016 (5054066)
      - release run of three variants, stopped before the ECO sign-offs; SIGNOFF PASS for both grades' bases, FAIL for the compact base on power

@@ -28,34 +28,34 @@ The grades' figures are those of release 1.4, built from commit 62c7002 in
 run 014, for each design after ECO 1 (its base in parentheses where it
 differs), or for the base where a check runs on the base alone. The 140 MHz
 grade's figures from project checks were recorded in run 013 on the same
-layout. The compact derivative's come from run 016 (commit ecc1898, the
-layouts of commit 5054066), where the project's checks ran on the base
-alone; it has not been released. Setup,
+layout. The compact derivative's come from run 018 (commit 8fff513, the layouts of commit 94e1c79), with the
+sign-off run with `--record` on its base and on ECO 1; it has not been
+released. Setup,
 hold, throughput, latency, power, IR drop along the straps, DRC, LVS,
 coverage and mutants are measured by the sign-off command, the rest by the
 project's own checks (`make grade-signoff`).
 
 | target | specification | 120 MHz grade | 140 MHz grade | compact derivative |
 |---|---|---|---|---|
-| core clock, setup at slow (5% OCV, 3% uncertainty) | 8.333 ns, or 7.142 ns at 140 MHz, keeping +0.417 ns for later changes | +0.842 ns (+0.840) | +0.589 ns (+0.588) | +1.132 ns (+1.129), goal at least +0.417 |
-| hold at fast, 50 ps uncertainty, functional / shift | no violation | +0.054 / +0.058 ns | +0.070 / +0.072 ns | +0.094 / +0.082 ns on the base, +0.091 ns worst after ECO 1 |
+| core clock, setup at slow (5% OCV, 3% uncertainty) | 8.333 ns, or 7.142 ns at 140 MHz, keeping +0.417 ns for later changes | +0.842 ns (+0.840) | +0.589 ns (+0.588) | +0.988 ns, goal at least +0.417 |
+| hold at fast, 50 ps uncertainty, functional / shift | no violation | +0.054 / +0.058 ns | +0.070 / +0.072 ns | +0.055 / +0.055 ns on the base, +0.055 ns worst after ECO 1 |
 | throughput | 240 Mpixel/s, or 280 at 140 MHz | 240.01 Mpixel/s | 280.03 Mpixel/s | 240.01 Mpixel/s |
 | update latency | at most 16 cycles | 15 (workload), 16 (paced) | 15 (workload), 16 at most at sensor rate | 15 (workload), 16 (paced) |
-| register file read | one cycle, every flop behind a clock gate | +2.280 ns at slow, hold +0.118 ns, 720 flops behind 34 gates | +2.218 ns (+2.222), hold +0.644 ns (+0.643), every flop gated | not measured |
+| register file read | one cycle, every flop behind a clock gate | +2.280 ns at slow, hold +0.118 ns, 720 flops behind 34 gates | +2.218 ns (+2.222), hold +0.644 ns (+0.643), every flop gated | +1.967 ns at slow, hold +0.137 ns, 720 flops behind 34 gates (base); +1.972 ns and +0.137 ns after ECO 1 |
 | cells | about 32,000, ceiling 64,000 | 32,019 at synthesis, 32,099 from ECO 1's patched RTL | 32,392, cell area 0.80% above the 120 MHz grade's, within 5% | 32,019, the 120 MHz grade's netlist |
-| outline | 1.6:1 at 52% starting utilization, or 1,989.60 x 1,243.62 um for the compact derivative | 2,219.52 x 1,387.26 um, 54.6% routed | the same outline, 55.5% routed | 1,989.60 x 1,243.62 um at 64.6% starting utilization (65% +- 1), 68.4% routed |
+| outline | 1.6:1 at 52% starting utilization, or 1,989.60 x 1,243.62 um for the compact derivative | 2,219.52 x 1,387.26 um, 54.6% routed | the same outline, 55.5% routed | 1,989.60 x 1,243.62 um at 64.6% starting utilization (65% +- 1), 68.2% routed |
 | pins | streams south in the hub's order, bus, clocks, resets and scan west | 180 south in order, 134 west | the 120 MHz grade's pins and order | the same edges and order at other places, straps at the same pitch and offset (`make variant-pins`) |
 | scan | eight chains, shift at 25 MHz | 8 chains of 614 or 615 flops, shift simulation passes | 8 chains, shift simulation passes | 8 chains, shift simulation passes |
-| static IR drop, current density | within 3% per rail, the kit's DC limits | 0.10% along the straps, 0.13% at 400 um crossings, 11.1% of the limit | 0.14%, 0.17%, 12.3% of the limit | 0.20% along the straps, 0.27% at 400 um crossings, 17.7% of the limit |
+| static IR drop, current density | within 3% per rail, the kit's DC limits | 0.10% along the straps, 0.13% at 400 um crossings, 11.1% of the limit | 0.14%, 0.17%, 12.3% of the limit | 0.21% along the straps, 0.27% at 400 um crossings, 22.0% (21.8%) of the limit |
 | clock gating | no stage clock without a valid pixel, no needless SRAM enable | none on any bench run outside three stated residues | the same | the same (gating audit on the base) |
-| power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 40.79 mW, 0.170 nJ | 47.81 mW, 0.171 nJ | **41.71 mW (41.67), over its locked 40.8 mW, open** |
-| power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | 30.23 mW | 35.41 mW, 31.25 mW estimated at sensor rate | **30.85 mW on the base, over its 30.23 mW target, open** |
+| power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 40.79 mW, 0.170 nJ | 47.81 mW, 0.171 nJ | **41.02 mW (40.98), over its locked 40.8 mW, open** |
+| power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | 30.23 mW | 35.41 mW, 31.25 mW estimated at sensor rate | **30.37 mW (30.35), over its 30.23 mW target, open** |
 | DRC, LVS, antennas, signal layers Metal1 to Metal5 | clean | clean | clean | clean |
 | coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps, 29 of 30 and 20 of 20 mutants | met | met |
-| timing models | each corner near flat timing through the ports | within 4 ps optimistic and 9 ps pessimistic | within 13 ps | not measured |
-| clock pins | `clk_axil` within 100 ps of `clk_core` | tolerates 206 ps late, 239 ps early | 196 ps late, 206 ps early | tolerates 223 ps late, 315 ps early |
-| spare cells | a free spare of each type within 135 um of every logic cell | worst 120 um, up to 269 um after ECO 1 (reported only) | worst 114 um, also after ECO 1 | worst 118 um on the base; after ECO 1 not measured |
-| ECO 1 | metal only, on spares alone | 22 spares, 54 nets rerouted | 22 spares, 59 nets rerouted | 22 spares, 53 nets of the script and 5 neighbours, no clock net changed |
+| timing models | each corner near flat timing through the ports | within 4 ps optimistic and 9 ps pessimistic | within 13 ps | within 9 ps optimistic and 18 ps pessimistic, on the base and after ECO 1 |
+| clock pins | `clk_axil` within 100 ps of `clk_core` | tolerates 206 ps late, 239 ps early | 196 ps late, 206 ps early | tolerates 231 ps late, 226 ps early |
+| spare cells | a free spare of each type within 135 um of every logic cell | worst 120 um, up to 269 um after ECO 1 (reported only) | worst 114 um, also after ECO 1 | worst 117 um on the base, 117 um after ECO 1 |
+| ECO 1 | metal only, on spares alone | 22 spares, 54 nets rerouted | 22 spares, 59 nets rerouted | 22 spares, 52 nets of the script and 1 neighbour, no clock net changed |
 
 ## Closed and open
 
@@ -70,26 +70,31 @@ Closed:
 - The hand-off views of both grades are committed with their manifests, and
   their pins and pin order agree.
 - The compact derivative is built in 1,989.60 x 1,243.62 um with 0 overflow
-  at global route, setup +1.129 ns and hold +0.082 ns at sign-off, and ECO 1
-  on it holds every clock net (58 nets changed, none a clock net). Its views
+  at global route, setup +0.988 ns and hold +0.055 ns at sign-off, and ECO 1
+  on it holds every clock net (53 nets changed, none a clock net). Its views
   are in `views/compact/` and keep the 120 MHz grade's pins by edge and
-  rank and its straps' pitch and offset (run 016).
+  rank and its straps' pitch and offset. Every check of the sign-off but its
+  power goal passed on the base and on ECO 1, and so did every project
+  check with its bad input (run 018).
 - The equivalence chain is proved: every synthesized netlist against its
   RTL with all compare points decided, and the final netlist against it.
 
 Open:
 
-- The compact derivative misses its locked workload power: 41.67 mW on the
-  base and 41.71 mW after ECO 1, against 40.8 mW. Its clock tree draws
-  0.55 mW more than the 120 MHz grade's and the mouth blockages that clear
-  its global route add 0.47 mW; three attempts did not close it (run 016,
-  `signoff/pending`). Its paced run draws 30.85 mW against the 30.23 mW
-  target for the same reason. Its other sign-off checks pass.
-- Release 1.5 is not made. Its release run (run 017, commit 5054066) gave
-  SIGNOFF PASS for both grades' bases under the release bars and SIGNOFF
-  FAIL for the compact base on the power goal, and was stopped before the
-  ECO sign-offs ended. The compact derivative's paced configurations named
-  the paced run without the bench period and are fixed after that commit.
+- The compact derivative misses its locked workload power: 40.98 mW on the
+  base and 41.02 mW after ECO 1, against 40.8 mW. Power-aware placement
+  and repair and a 200 ps aim at the tree's leaves took it down from
+  41.67 mW; its clock tree now draws what the 120 MHz grade's does, and the
+  0.2 mW left is in the flops' output nets and the logic, whose wiring is
+  longer (2.25 m of signal wire against 2.08 m). Twenty attempts went no lower
+  without overflow at global route or setup near the kept margin (runs 016
+  and 018, `signoff/pending`). Its paced run draws 30.37 mW against the
+  30.23 mW target for the same reason.
+- Release 1.5 is not made. The release bars leave no item open, so the
+  compact derivative cannot pass them while it misses its power goal, and no
+  release run was made on this layout. The last release run (run 017,
+  commit 5054066) gave SIGNOFF PASS for both grades' bases, whose layouts
+  are unchanged since, and was stopped before the ECO sign-offs ended.
 - The 140 MHz grade keeps only 0.171 ns above the kept margin, and its setup
   moved by 0.1 to 0.2 ns between runs.
 - In the 120 MHz grade the spare reach after ECO 1 is up to 269 um, beyond
@@ -132,14 +137,16 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs the model's unit tests, the sign-off's lock, design, bench, coverage
+It runs three builds side by side, each in its own make. The 120 MHz grade's
+runs the model's unit tests, the sign-off's lock, design, bench, coverage
 and mutant checks, the patched model and bench of ECO 1, the assertion bench
-of the shadow exceptions and the pin comparison, each with its bad inputs.
-It then runs the flow through placement with equivalence, the constraint and
-floorplan checks, the early sign-off and the spares' reach, and repeats the
-bench checks and that flow for the 140 MHz grade and the flow for the compact
-derivative, whose views it also holds to the 120 MHz grade's pins (`make
-variant-pins`).
+of the shadow exceptions and the pin comparisons (`make variant-pins` holds
+the compact derivative's views to the 120 MHz grade's pins), each with its
+bad inputs, and then the flow through placement with equivalence, the
+constraint and floorplan checks, the early sign-off and the spares' reach.
+The 140 MHz grade's repeats the bench checks and that flow, and the compact
+derivative's runs that flow. It took 15.4 minutes on a fresh clone with an
+empty home folder, where one build after another took 27.
 
 `make signoff` builds each variant from the RTL to GDS side by side, runs
 the whole sign-off and every project check with its bad input, makes ECO 1
