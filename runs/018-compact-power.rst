@@ -151,7 +151,10 @@ power test with random inputs another 0.30 mW. The later changes moved the
 figure by a few hundredths of a milliwatt either way, about as much as two
 placements of the same settings differ. The workload's own port activity
 would price the nets that the sign-off's workload moves, but every tree
-built on it spread beyond the project's 0.30 ns limit. The attempts below
+built on it spread beyond the project's 0.30 ns limit. That trial's port
+dump came from the bench's workload run in a wrapper that dumped the ports,
+cut to 2,048 cycles from cycle 3,000 by a script outside the project; neither
+was kept, since the attempt failed. The attempts below
 40.98 mW either overflow at global route or leave setup 0.10 ns from the
 kept margin of +0.417 ns, so the build keeps I.
 
