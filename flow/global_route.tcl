@@ -8,7 +8,10 @@ file mkdir $out_dir
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-tee -variable route_log {global_route -verbose -congestion_report_file $out_dir/congestion.rpt}
+# The command is built as a list, so that the report's path is substituted
+# here: the router writes the report only where some layer overflows.
+tee -variable route_log [list global_route -verbose \
+  -congestion_report_file $out_dir/congestion.rpt]
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log -> overflow_h overflow_v overflow]} {
   error "global route: the router printed no congestion table"
 }
