@@ -40,7 +40,7 @@ estimate_parasitics -global_routing
 
 write_summary $out_dir/summary.rpt global_route global_routing
 set report [open $out_dir/summary.rpt a]
-puts $report [format "%-26s %9d (horizontal %d, vertical %d)" "overflow" $overflow $overflow_h $overflow_v]
+puts $report [format "%-26s %9d (worst gcell %d horizontal, %d vertical)" "overflow" $overflow $overflow_h $overflow_v]
 puts $report [format "%-26s %9d" "antenna nets left" $antenna_nets]
 close $report
 write_db $out_dir/global_route.odb

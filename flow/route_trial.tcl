@@ -163,7 +163,7 @@ foreach kind [$category getMarkerCategories] {
 
 # RESULTS
 set report [open $out_dir/summary.rpt w]
-puts $report [format "global route overflow           %6d (horizontal %d, vertical %d)" $overflow $overflow_h $overflow_v]
+puts $report [format "global route overflow           %6d (worst gcell %d horizontal, %d vertical)" $overflow $overflow_h $overflow_v]
 puts $report [format "layer adjustments               %s" $layer_adjustments]
 puts $report [format "macro signal pins               %6d on %d nets" [llength $macro_pins] [dict size $macro_nets]]
 dict for {name count} $pins_by_macro {
