@@ -64,6 +64,7 @@ include flow/integration.mk
 include flow/eco_layout.mk
 include scripts/xcheck.mk
 include scripts/shadow_hold.mk
+include scripts/mutant_proof.mk
 include scripts/analysis.mk
 include scripts/power.mk
 include scripts/scan_enable.mk
@@ -319,6 +320,7 @@ ci:
 ci-build-120:
 	$(MAKE) model-test
 	$(MAKE) shadow-hold shadow-hold-bad
+	$(MAKE) mutant-proof mutant-proof-bad
 	$(MAKE) signoff-bench
 	$(MAKE) eco-model-test
 	$(MAKE) eco-bench

@@ -1084,7 +1084,21 @@ Verification
 * One mutant survives the draw (``u_out_slice.in_ready`` stuck at 1). The
   state-out slice's ready output is unconnected at the top, and it differs
   from ``~full`` only in the first cycle after reset, when the stage before
-  it is always empty, so no input can reach it. This was not proved.
+  it is always empty, so no input can reach it. ``make mutant-proof``
+  proves this for every reset pulse that keeps the rule of *Parrotlet-HDR
+  interface*, Resets, with ``scan_en`` low and ``test_mode`` high or low.
+  The slice never sees a push while that register is low, and a copy with
+  the register stuck at 1 keeps the same outputs. The proof reads the reset
+  synchronizer, frame control and slice RTL unchanged, leaves the other
+  inputs of frame control and the slice free between clock edges too, and
+  models the kit's clock gate by its latch function. It lets the
+  synchronizer's asynchronous and synchronous stages see the pin alike at
+  every edge. A release that they resolve on different edges moves the
+  slice's release by one edge against frame control's, and frame control
+  cannot push until 12 edges after it leaves reset (the depth of its slot
+  pipeline). ``make mutant-proof-bad`` allows a pulse that spans no clock
+  edge, and both properties fail, because frame control stays out of reset
+  and pushes in the first cycle after the slice's release.
 * The bench infers the edge that starts a frame from the third beat's
   acceptance, and it checks a mid-frame table write with the sink always
   ready and ghost detection off (*Parrotlet-HDR testbench*, Limits).

@@ -140,7 +140,8 @@ make ci
 It runs three builds side by side, each in its own make. The 120 MHz grade's
 runs the model's unit tests, the sign-off's lock, design, bench, coverage
 and mutant checks, the patched model and bench of ECO 1, the assertion bench
-of the shadow exceptions and the pin comparisons (`make variant-pins` holds
+of the shadow exceptions, the proof that the surviving mutant is unobservable
+and the pin comparisons (`make variant-pins` holds
 the compact derivative's views to the 120 MHz grade's pins), each with its
 bad inputs, and then the flow through placement with equivalence, the
 constraint and floorplan checks, the early sign-off and the spares' reach.
@@ -162,6 +163,7 @@ beside them the bases alone took about 60 minutes (run 017). `SIGNOFF_FLAGS=--re
 | `make model` | regenerates the bench cases from the model |
 | `make place` | runs the flow to detailed placement |
 | `make handoff` | writes and checks the views for the SoC |
+| `make mutant-proof` | proves that the mutant which survives the draw cannot change an output under the reset rule |
 | `make integration-trial` | routes a top that holds the block's abstract alone |
 | `make power-split`, `make power-sensor-rate` | power of the workload and paced runs by class and unit, and the estimate at sensor rate |
 | `make spare-cells`, `make spare-cells-left` | the spares' reach on the base and after ECO 1 |
@@ -179,7 +181,7 @@ beside them the bases alone took about 60 minutes (run 017). `SIGNOFF_FLAGS=--re
 | `rtl/` | SystemVerilog, one module per file; `parrotlet_hdr.sv` is the top |
 | `model/` | bit-exact Python reference model, its unit tests and the case generator |
 | `tb/` | self-checking top-level testbench and its runs (`tb/README.rst`) |
-| `tests/` | stimulus and expected results written by `model/gen_cases.py` and the bad inputs of the project's own checks (`tests/cases/`), and the benches of the scan shift, the reset check and the shadow exceptions |
+| `tests/` | stimulus and expected results written by `model/gen_cases.py` and the bad inputs of the project's own checks (`tests/cases/`), the benches of the scan shift, the reset check and the shadow exceptions, and the proof harness of the surviving mutant (`tests/formal/`) |
 | `constraints/` | SDC of the mode `shift`, the template of the mode `func` from which `scripts/grade.py` writes each variant's SDC with its locked clocks, and the 140 MHz grade's shadow exceptions |
 | `flow/` | layout scripts, one per stage, their settings, and the hand-off views |
 | `scripts/` | the project's own checks and analyses (floorplan and scan targets, scan shift simulation, reset check, register file and register-bank gating, gating audit, gate enables, power split, clock tree, supply at the crossings, current density, clock-pin window, scan-enable timing, pictures, report tables) |
