@@ -369,8 +369,9 @@ signoff-grade-%:
 # supply at the SoC's crossings with its current density, the hand-off views
 # and the integration trial of the abstract, each with its bad input, the
 # reach of the spare cells and the pictures. Then ECO 1 is made on the base
-# and signed off with its own checks (eco-signoff). Every step runs, and the
-# target fails if any of them does.
+# and signed off with its own checks (eco-signoff). Every step runs, each
+# make going on past a failed check to the next one, and the target fails if
+# any of them does.
 SIGNOFF_DIR ?= $(GRADE_BUILD)/signoff
 # --record renews runs/signoff.csv, --release judges the release bars.
 SIGNOFF_FLAGS ?=
@@ -378,24 +379,24 @@ SIGNOFF_FLAGS ?=
 grade-signoff: $(GDS_DIR)/$(DESIGN_TOP).gds $(STITCH_DIR)/stitched.odb
 	status=0; \
 	signoff run $(GRADE_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) equiv || status=1; \
+	$(MAKE) -k equiv || status=1; \
 	$(FLOORPLAN_CHECK) --def $(FINAL_DIR)/final.def --start $(GRID_DIR)/grid.def || status=1; \
-	$(MAKE) scan-shift-sim scan-shift-sim-bad || status=1; \
-	$(MAKE) xcheck xcheck-bad || status=1; \
-	$(MAKE) clock-report || status=1; \
-	$(MAKE) clock-tree-report clock-tree-report-bad || status=1; \
-	$(MAKE) clock-window clock-window-bad || status=1; \
-	$(MAKE) scan-enable-timing scan-enable-timing-bad || status=1; \
-	$(MAKE) table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
-	$(MAKE) register-gating register-gating-bad || status=1; \
-	$(MAKE) spare-cells spare-cells-bad || status=1; \
-	$(MAKE) gating-audit gating-audit-bad gate-enable-slack gate-enable-slack-bad || status=1; \
-	$(MAKE) power-split power-split-bad power-sensor-rate power-sensor-rate-bad || status=1; \
-	$(MAKE) ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
-	$(MAKE) handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
-	$(MAKE) integration-trial integration-trial-bad || status=1; \
-	$(MAKE) picture-routed picture-units picture-spares picture-paths picture-congestion || status=1; \
-	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) -k scan-shift-sim scan-shift-sim-bad || status=1; \
+	$(MAKE) -k xcheck xcheck-bad || status=1; \
+	$(MAKE) -k clock-report || status=1; \
+	$(MAKE) -k clock-tree-report clock-tree-report-bad || status=1; \
+	$(MAKE) -k clock-window clock-window-bad || status=1; \
+	$(MAKE) -k scan-enable-timing scan-enable-timing-bad || status=1; \
+	$(MAKE) -k table-gating table-gating-bad table-read-timing table-read-timing-bad || status=1; \
+	$(MAKE) -k register-gating register-gating-bad || status=1; \
+	$(MAKE) -k spare-cells spare-cells-bad || status=1; \
+	$(MAKE) -k gating-audit gating-audit-bad gate-enable-slack gate-enable-slack-bad || status=1; \
+	$(MAKE) -k power-split power-split-bad power-sensor-rate power-sensor-rate-bad || status=1; \
+	$(MAKE) -k ir-crossings ir-crossings-bad current-density current-density-bad || status=1; \
+	$(MAKE) -k handoff handoff-check-bad model-port-slack shift-port-budgets shift-port-budgets-bad || status=1; \
+	$(MAKE) -k integration-trial integration-trial-bad || status=1; \
+	$(MAKE) -k picture-routed picture-units picture-spares picture-paths picture-congestion || status=1; \
+	$(MAKE) -k eco-signoff || status=1; \
 	exit $$status
 
 clean-flow:

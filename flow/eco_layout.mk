@@ -183,17 +183,17 @@ eco-release-views: eco-gds $(HANDOFF_WORK_DIR)/views.done
 # trial, and the clock gates' enables and the table's read path.
 eco-signoff: eco-synth eco-gds $(HANDOFF_WORK_DIR)/views.done
 	status=0; \
-	$(ECO_MAKE) $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
+	$(ECO_MAKE) -k $(ECO_DIR)/release_views/MANIFEST.tsv || status=1; \
 	signoff run $(GRADE_ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) || status=1; \
-	$(ECO_MAKE) equiv || status=1; \
-	$(MAKE) eco-paths eco-nets $(if $(ECO_CLOCKS_JUDGED),eco-nets-bad) || status=1; \
-	$(if $(ECO_HOLD_CLOCKS),$(MAKE) eco-hold-trial eco-hold-bad || status=1;) \
-	$(ECO_MAKE) spare-cells-left $(if $(SPARE_LEFT_JUDGED),spare-cells-left-bad) || status=1; \
-	$(ECO_MAKE) power-split power-sensor-rate || status=1; \
-	$(ECO_MAKE) ir-crossings current-density || status=1; \
-	$(ECO_MAKE) handoff model-port-slack integration-trial || status=1; \
-	$(ECO_MAKE) gate-enable-slack table-read-timing || status=1; \
-	$(MAKE) picture-eco || status=1; \
+	$(ECO_MAKE) -k equiv || status=1; \
+	$(MAKE) -k eco-paths eco-nets $(if $(ECO_CLOCKS_JUDGED),eco-nets-bad) || status=1; \
+	$(if $(ECO_HOLD_CLOCKS),$(MAKE) -k eco-hold-trial eco-hold-bad || status=1;) \
+	$(ECO_MAKE) -k spare-cells-left $(if $(SPARE_LEFT_JUDGED),spare-cells-left-bad) || status=1; \
+	$(ECO_MAKE) -k power-split power-sensor-rate || status=1; \
+	$(ECO_MAKE) -k ir-crossings current-density || status=1; \
+	$(ECO_MAKE) -k handoff model-port-slack integration-trial || status=1; \
+	$(ECO_MAKE) -k gate-enable-slack table-read-timing || status=1; \
+	$(MAKE) -k picture-eco || status=1; \
 	exit $$status
 
 .DEFAULT_GOAL := $(eco_layout_default_goal)
