@@ -660,10 +660,11 @@ A1 to A6 (release 1.5).
        checkout.
      - high
      - ``make signoff SIGNOFF_FLAGS=--release`` builds the three variants
-       and their ECOs side by side. Run 017 gave SIGNOFF PASS for both
-       grades' bases and failed the compact base on its power goal, and was
-       stopped before the ECO sign-offs ended. The release bars leave no
-       item open, so the compact configurations cannot pass them while the
-       power goal is missed; no release run was made on run 018's layouts.
-       Release 1.5 is not made.
-     - run 017 (stopped); run 018 (records)
+       and their ECOs side by side. From a clean clone it rebuilt all three
+       committed layouts byte for byte and gave SIGNOFF PASS with LOCK PASS
+       for both grades and their ECOs, and every project check passed with
+       its bad input. Both compact configurations failed on their power goal
+       alone, since the release bars leave no item open, so release 1.5 is
+       not made. The project's checks now run with ``make -k``, so a failing
+       check no longer keeps the later ones from running.
+     - run 019 (release run to the end); run 017 (stopped); run 018 (records)

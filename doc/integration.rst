@@ -936,14 +936,16 @@ Compact derivative
   tree's leaves aim at 200 ps, which took the base down from 41.67 mW (run
   016); the tree now draws what the 120 MHz grade's does, and the 0.2 mW
   left is in the flops' output nets and the logic, on 2.25 m of signal wire
-  against the grade's 2.08 m. Twenty attempts are in runs 016 and 018. The
+  against the grade's 2.08 m, spread over all eight lane units (run 019).
+  Twenty attempts are in runs 016 and 018. The
   miss stays open. The paced run draws 30.37 mW after ECO 1, over the
   project's 30.23 mW target for it.
 * It has not been released: the release bars leave no item open, so it
-  cannot pass them while its power misses. Its base and ECO were signed off
-  with ``--record`` (every check but the power goal passed) and every
-  project check ran on both (run 018), but no release run was made on
-  these layouts.
+  cannot pass them while its power misses. The release run from a clean
+  checkout (run 019) rebuilt its layout byte for byte, and both its
+  configurations failed there on the power goal alone, with every other
+  check of the sign-off and every project check but the power split
+  passing.
 * Its power-aware placement prices power beside area and timing, which
   leaves setup at +0.988 ns, 0.14 ns below run 016's.
 * Its global route clears the X channel's mouth with 20% mouth blockages

@@ -2128,8 +2128,11 @@ derivative keeps 0.45. That took the power to 40.98 mW and the paced run
 from 30.85 to 30.35 mW. Twenty attempts are recorded in run 018. The last
 0.18 mW is not closed: the tree now draws what the grade's does, and the
 rest is the flops' output nets and the logic, where the derivative's
-signal wiring is longer. Attempts that went lower either overflowed at
-global route or left setup about 0.1 ns above the kept margin.
+signal wiring is longer. Split by unit (run 019), the lanes draw 0.31 mW
+more than the grade's, spread over all eight of their units, and the other
+units 0.2 mW less, so no single unit or macro place holds the miss.
+Attempts that went lower either overflowed at global route or left setup
+about 0.1 ns above the kept margin.
 
 As built
 ~~~~~~~~

@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 019
+     - Pass the global route stage's congestion report path as a list (446ac20)
+     - release run of the three variants and their ECOs from a clean clone, to the end
+     - 0.840, 0.588, 0.988; ECOs 0.842, 0.589, 0.988
+     - 0.000
+     - 0.054, 0.070, 0.055
+     - 0
+     - 0
+     - 3.001, 2.405
+     - SIGNOFF PASS for both grades and their ECOs; the compact configurations fail on their power goal alone; not a release
    * - 018
      - Give the compact derivative power-aware placement and repair (94e1c79)
      - GDS of the compact derivative and of ECO 1 with its clock nets held, 20 attempts at power, sign-off of both with --record, every project check

@@ -51,7 +51,7 @@ project's own checks (`make grade-signoff`).
 | power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 40.79 mW, 0.170 nJ | 47.81 mW, 0.171 nJ | **41.02 mW (40.98), over its locked 40.8 mW, open** |
 | power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | 30.23 mW | 35.41 mW, 31.25 mW estimated at sensor rate | **30.37 mW (30.35), over its 30.23 mW target, open** |
 | DRC, LVS, antennas, signal layers Metal1 to Metal5 | clean | clean | clean | clean |
-| coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps, 29 of 30 and 20 of 20 mutants | met | met |
+| coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps, 29 of 30 and 20 of 20 mutants; the survivor is proved unable to change an output (`make mutant-proof`) | met | met |
 | timing models | each corner near flat timing through the ports | within 4 ps optimistic and 9 ps pessimistic | within 13 ps | within 9 ps optimistic and 18 ps pessimistic, on the base and after ECO 1 |
 | clock pins | `clk_axil` within 100 ps of `clk_core` | tolerates 206 ps late, 239 ps early | 196 ps late, 206 ps early | tolerates 231 ps late, 226 ps early |
 | spare cells | a free spare of each type within 135 um of every logic cell | worst 120 um, up to 269 um after ECO 1 (reported only) | worst 114 um, also after ECO 1 | worst 117 um on the base, 117 um after ECO 1 |
@@ -64,7 +64,8 @@ Closed:
 - Both grades and both ECOs are signed off. `parrotlet_hdr`,
   `parrotlet_hdr-eco`, `parrotlet_hdr-140` and `parrotlet_hdr-140-eco` gave
   SIGNOFF PASS with LOCK PASS from a clean checkout, and every project check
-  passed with its bad input (run 014).
+  passed with its bad input (run 014, and again in run 019 on commit
+  446ac20, which rebuilt both layouts byte for byte).
 - The RTL is frozen. ECO 1 (the inclusive ghost test) is made in metal on
   spares alone, in both grades.
 - The hand-off views of both grades are committed with their manifests, and
@@ -86,15 +87,17 @@ Open:
   and repair and a 200 ps aim at the tree's leaves took it down from
   41.67 mW; its clock tree now draws what the 120 MHz grade's does, and the
   0.2 mW left is in the flops' output nets and the logic, whose wiring is
-  longer (2.25 m of signal wire against 2.08 m). Twenty attempts went no lower
+  longer (2.25 m of signal wire against 2.08 m). The lanes draw 0.31 mW
+  more, spread over all eight of their units, in a band below the strips
+  424.7 um high against about 580 um (run 019). Twenty attempts went no lower
   without overflow at global route or setup near the kept margin (runs 016
   and 018, `signoff/pending`). Its paced run draws 30.37 mW against the
   30.23 mW target for the same reason.
-- Release 1.5 is not made. The release bars leave no item open, so the
-  compact derivative cannot pass them while it misses its power goal, and no
-  release run was made on this layout. The last release run (run 017,
-  commit 5054066) gave SIGNOFF PASS for both grades' bases, whose layouts
-  are unchanged since, and was stopped before the ECO sign-offs ended.
+- Release 1.5 is not made. The release run from a clean checkout of commit
+  446ac20 (run 019) rebuilt all three layouts byte for byte and gave
+  SIGNOFF PASS for both grades and their ECOs, but the release bars leave no
+  item open, and both compact configurations failed on their power goal
+  alone.
 - The 140 MHz grade keeps only 0.171 ns above the kept margin, and its setup
   moved by 0.1 to 0.2 ns between runs.
 - In the 120 MHz grade the spare reach after ECO 1 is up to 269 um, beyond
@@ -105,7 +108,9 @@ Every other thin or unchecked point is listed in
 
 ## Releases
 
-- **Release 1.5** (the compact derivative) is not made: see Open above.
+- **Release 1.5** (the compact derivative) is not made: its release run
+  (run 019) fails only on the compact derivative's power goal. See Open
+  above.
 - **Release 1.4** is commit 62c7002 (*Start another grade's make without both
   flow paths that the calling make exports, ...*). It adds the 140 MHz grade
   of the frozen RTL in the same outline, pins and pin order, with ECO 1 made
@@ -146,15 +151,18 @@ the compact derivative's views to the 120 MHz grade's pins), each with its
 bad inputs, and then the flow through placement with equivalence, the
 constraint and floorplan checks, the early sign-off and the spares' reach.
 The 140 MHz grade's repeats the bench checks and that flow, and the compact
-derivative's runs that flow. It took 15.4 minutes on a fresh clone with an
-empty home folder, where one build after another took 27.
+derivative's runs that flow. It took 15.9 minutes on a fresh clone of
+commit 5a845e6 with an empty home folder, where one build after another took
+27.
 
 `make signoff` builds each variant from the RTL to GDS side by side, runs
 the whole sign-off and every project check with its bad input, makes ECO 1
 on the base and signs it off with its own checks, and then holds the
-variants' views and areas to each other. It took 55 minutes for the two
-grades in run 014, with 4 threads a grade; with the compact derivative
-beside them the bases alone took about 60 minutes (run 017). `SIGNOFF_FLAGS=--record` renews
+variants' views and areas to each other. With 4 threads a variant it took
+3 hours 41 minutes for the three variants (run 019), and 55 minutes for the
+two grades alone (run 014). Each line of project checks runs with `make -k`,
+so a failing check does not keep the later ones from running.
+`SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`, and `SIGNOFF_FLAGS=--release` judges the release bars.
 
 | target | what it does |
