@@ -2130,7 +2130,7 @@ from 30.85 to 30.35 mW. Twenty attempts are recorded in run 018. The last
 rest is the flops' output nets and the logic, where the derivative's
 signal wiring is longer. Split by unit (run 019), the lanes draw 0.31 mW
 more than the grade's, spread over all eight of their units, and the other
-units 0.2 mW less, so no single unit or macro place holds the miss.
+units 0.2 mW less, so no single unit holds the miss.
 Attempts that went lower either overflowed at global route or left setup
 about 0.1 ns above the kept margin.
 
