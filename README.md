@@ -76,7 +76,7 @@ Closed:
   are in `views/compact/` and keep the 120 MHz grade's pins by edge and
   rank and its straps' pitch and offset. Every check of the sign-off but its
   power goal passed on the base and on ECO 1, and so did every project
-  check with its bad input (run 018).
+  check with its bad input but the power split (runs 018 and 019).
 - The equivalence chain is proved: every synthesized netlist against its
   RTL with all compare points decided, and the final netlist against it.
 
