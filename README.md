@@ -151,9 +151,9 @@ the compact derivative's views to the 120 MHz grade's pins), each with its
 bad inputs, and then the flow through placement with equivalence, the
 constraint and floorplan checks, the early sign-off and the spares' reach.
 The 140 MHz grade's repeats the bench checks and that flow, and the compact
-derivative's runs that flow. It took 15.9 minutes on a fresh clone of
-commit 5a845e6 with an empty home folder, where one build after another took
-27.
+derivative's runs that flow. It took 15.9 and 18.4 minutes on fresh clones
+of commits 5a845e6 and 94dffda with an empty home folder, where one build
+after another took 27.
 
 `make signoff` builds each variant from the RTL to GDS side by side, runs
 the whole sign-off and every project check with its bad input, makes ECO 1
