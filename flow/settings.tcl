@@ -90,6 +90,17 @@ set scan_twins {
 set place_density   0.62
 set timing_driven   1
 
+# The compact derivative's band below the strips is 424.7 um high. At 0.62
+# the placer spread its cells past the band into the channels and under the
+# level memory, and its wire at global placement ran 9% over the 120 MHz
+# grade's (1.95 m against 1.78 m), which its lanes paid for in switching
+# power. At 0.80 the band holds them and the wire at global placement is
+# 1.66 m; the tree still spreads within its limit there (plan, Compact
+# derivative, Closure).
+if {$::env(GRADE) eq "compact"} {
+  set place_density 0.80
+}
+
 # SPARE CELLS
 # Clusters of unused cells for metal-only changes, placed after global
 # placement in proportion to the logic. The mix follows the netlist's own.
