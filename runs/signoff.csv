@@ -50,34 +50,34 @@ parrotlet_hdr-140-eco,timed_endpoints,21537
 parrotlet_hdr-140-eco,wire_length_um,2.07205e+06
 parrotlet_hdr-compact,bench_mpixel_per_s,240.01
 parrotlet_hdr-compact,bench_update_latency_cycles,15
-parrotlet_hdr-compact,cell_area_um2,660015
+parrotlet_hdr-compact,cell_area_um2,662180
 parrotlet_hdr-compact,core_area_um2,2.40457e+06
 parrotlet_hdr-compact,die_area_um2,2.47431e+06
 parrotlet_hdr-compact,excepted_endpoints,26
 parrotlet_hdr-compact,exceptions,6
-parrotlet_hdr-compact,hold_slack_ns,0.054948
+parrotlet_hdr-compact,hold_slack_ns,0.071036
 parrotlet_hdr-compact,max_delays_ns,8.333
 parrotlet_hdr-compact,period_ns,8.333
-parrotlet_hdr-compact,power_mw,40.9835
-parrotlet_hdr-compact,setup_slack_ns,0.988335
+parrotlet_hdr-compact,power_mw,40.536
+parrotlet_hdr-compact,setup_slack_ns,0.782165
 parrotlet_hdr-compact,synth_cells,32019
-parrotlet_hdr-compact,timed_endpoints,21537
-parrotlet_hdr-compact,wire_length_um,2.24685e+06
+parrotlet_hdr-compact,timed_endpoints,21539
+parrotlet_hdr-compact,wire_length_um,1.97812e+06
 parrotlet_hdr-compact-eco,bench_mpixel_per_s,240.01
 parrotlet_hdr-compact-eco,bench_update_latency_cycles,15
-parrotlet_hdr-compact-eco,cell_area_um2,660015
+parrotlet_hdr-compact-eco,cell_area_um2,662180
 parrotlet_hdr-compact-eco,core_area_um2,2.40457e+06
 parrotlet_hdr-compact-eco,die_area_um2,2.47431e+06
 parrotlet_hdr-compact-eco,excepted_endpoints,26
 parrotlet_hdr-compact-eco,exceptions,6
-parrotlet_hdr-compact-eco,hold_slack_ns,0.054968
+parrotlet_hdr-compact-eco,hold_slack_ns,0.071595
 parrotlet_hdr-compact-eco,max_delays_ns,8.333
 parrotlet_hdr-compact-eco,period_ns,8.333
-parrotlet_hdr-compact-eco,power_mw,41.0172
-parrotlet_hdr-compact-eco,setup_slack_ns,0.988335
+parrotlet_hdr-compact-eco,power_mw,40.5655
+parrotlet_hdr-compact-eco,setup_slack_ns,0.787789
 parrotlet_hdr-compact-eco,synth_cells,32099
-parrotlet_hdr-compact-eco,timed_endpoints,21537
-parrotlet_hdr-compact-eco,wire_length_um,2.2613e+06
+parrotlet_hdr-compact-eco,timed_endpoints,21539
+parrotlet_hdr-compact-eco,wire_length_um,1.99037e+06
 parrotlet_hdr-eco,bench_mpixel_per_s,240.01
 parrotlet_hdr-eco,bench_update_latency_cycles,15
 parrotlet_hdr-eco,cell_area_um2,658448
