@@ -628,11 +628,15 @@ A1 to A6 (release 1.5).
        (93 to 0) with deeper, emptier mouth blockages and Metal2 kept in
        reserve. Power-aware placement and repair and a 200 ps leaf aim then
        took workload power from 41.67 to 40.98 mW (paced 30.85 to 30.35 mW),
-       with setup +0.988 ns and hold +0.055 ns at sign-off and overflow 0.
-       The locked 40.8 mW is missed by 0.18 mW after twenty attempts on the
-       tree, the placement, the blockages and the routing, and stays open.
-     - sign-off of ``parrotlet_hdr-compact`` with ``--record`` (runs 016
-       and 018), ``make power-split``, ``signoff/pending``
+       where twenty attempts on the tree, the placement, the blockages and
+       the routing left it. The rest of the miss was the placement density:
+       at 0.62 the cells that the band could not hold stood in the channels
+       and under the level memory, away from their units. At 0.80 the band
+       holds them; the wire at global placement fell from 1.95 to 1.66 m,
+       workload power to 40.54 mW (40.57 after ECO 1) and paced power to
+       30.02 mW (30.04), with setup +0.782 ns, hold +0.071 ns and overflow 0.
+     - sign-off of ``parrotlet_hdr-compact`` with ``--record`` (runs 016,
+       018 and 020), density trials (run 020), ``make power-split``
    * - A4
      - ECO 1 on the derivative must change no clock net's wiring.
      - high
@@ -641,7 +645,10 @@ A1 to A6 (release 1.5).
        script's 52 and one Metal5 neighbour over the Y pair, and no clock
        net; without the hold it moved ``clknet_3_2__f__00490_``. Cells
        added, removed, moved and resized are 0 at sign-off, and the reach
-       left after the ECO is 117 um.
+       left after the ECO is 117 um. On run 020's layout the held ECO
+       changed 60 nets and no clock net of 1,264, and the reach left is
+       115 um; the unheld trial moved no clock net there either, so the
+       hold trial fails as written (run 021).
      - ``make eco-nets`` (clock nets judged), ``eco-nets-bad``,
        ``eco-hold-trial``, ``spare-cells-left`` with its bad input; runs
        016 and 018
@@ -667,4 +674,10 @@ A1 to A6 (release 1.5).
        alone, since the release bars leave no item open, so release 1.5 is
        not made. The project's checks now run with ``make -k``, so a failing
        check no longer keeps the later ones from running.
-     - run 019 (release run to the end); run 017 (stopped); run 018 (records)
+       On the layout of run 020, placed at 0.80, the release run gave
+       SIGNOFF PASS with LOCK PASS for all six configurations and every
+       project check but the compact ECO's hold trial, which found no clock
+       net moved without the hold and fails as written; release 1.5 is not
+       made.
+     - run 021 (release run on run 020's layout); run 019; run 017
+       (stopped); runs 018 and 020 (records)

@@ -445,11 +445,11 @@ as it crosses the grades' straps.
    * - power, workload / paced run (typical)
      - 40.79 / 30.23 mW
      - 47.81 / 35.41 mW
-     - 41.02 mW after ECO 1, over its locked 40.8 mW / 30.37 mW after ECO 1, over its 30.23 mW target (run 018)
+     - 40.57 / 30.04 mW after ECO 1, within its locked 40.8 mW and its 30.23 mW target (run 020)
    * - energy per pixel at the workload
      - 0.170 nJ
      - 0.171 nJ
-     - 0.171 nJ
+     - 0.169 nJ
 
 Each variant also has a paced sign-off configuration for its base and its
 ECO, which measures the power of the paced run.
@@ -931,30 +931,28 @@ below stay thin or unchecked.
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-* Its workload power is 40.98 mW on the base and 41.02 mW after ECO 1,
-  over the locked 40.8 mW. Its placement and repair price power and its
-  tree's leaves aim at 200 ps, which took the base down from 41.67 mW (run
-  016); the tree now draws what the 120 MHz grade's does, and the 0.2 mW
-  left is in the flops' output nets and the logic, on 2.25 m of signal wire
-  against the grade's 2.08 m, spread over all eight lane units (run 019).
-  Twenty attempts are in runs 016 and 018. The
-  miss stays open. The paced run draws 30.37 mW after ECO 1, over the
-  project's 30.23 mW target for it.
-* It has not been released: the release bars leave no item open, so it
-  cannot pass them while its power misses. The release run from a clean
-  checkout (run 019) rebuilt its layout byte for byte, and both its
-  configurations failed there on the power goal alone, with every other
-  check of the sign-off and every project check but the power split
-  passing.
-* Its power-aware placement prices power beside area and timing, which
-  leaves setup at +0.988 ns, 0.14 ns below run 016's.
+* Its workload power is 40.54 mW on the base and 40.57 mW after ECO 1,
+  0.23 mW within the locked 40.8 mW, and its paced run draws 30.04 mW after
+  ECO 1 against the project's 30.23 mW target (run 020). Both rest on a
+  placement density of 0.80. Of the densities tried, 0.76 spread the tree
+  0.333 ns, over the 0.30 ns limit, where 0.72 and 0.80 held it, so a change
+  that moves its placement must be judged at the tree again.
+* Its placement prices power beside area and timing and packs the band
+  below the strips at 0.80, which leaves setup at +0.782 ns, 0.37 ns above
+  the kept margin and 0.35 ns below run 016's.
 * Its global route clears the X channel's mouth with 20% mouth blockages
   reaching 80 um up the channels and 0.45 of Metal2 in reserve, where the
-  grades keep 0.65. The noise table's read logic still stands partly in
-  the X channel, the busiest place on the congestion map.
+  grades keep 0.65. At density 0.80 the noise table stands in the band at
+  the west end, below the X pair, and is the busiest place on the
+  congestion map, with gcells there estimated above their tracks from the
+  route guides; the router reports no overflow.
 * ECO 1 took its window-sum XOR2 and XNOR2 from a cluster 322 to 349 um
   from their registers, which stand in the Z channel where no spare may go.
   The paths keep +2.496 ns of setup or more at the ECO's final stage.
+* The ECO's hold trial fails on the layout of run 020: made without the
+  clock nets held, ECO 1 moved no clock net either, so the trial cannot
+  show the hold at work and fails as written (run 021). It is a listed miss
+  and keeps release 1.5 from being made.
 * Held clock nets keep their wiring, but the ECO's new wires beside them
   move clock arrivals by coupling (up to 26 ps on the 120 MHz trial).
 

@@ -1986,7 +1986,10 @@ halves 124,568 and 124,424), the noise table 68,399, the stream slices 30,466
 and the register bank and shadows 22,829. At the placement density of 0.62
 the band holds about 519,000 um2, so the placer moves some 50,000 to
 90,000 um2 of cells into the channels and under the level memory. Those cells
-must not crowd the mouths, which the mouth blockages keep half empty.
+must not crowd the mouths, which the mouth blockages keep half empty. That
+spill made the derivative's wiring longer than the grade's, and the built
+derivative places at 0.80, at which the band holds its cells (Closure
+below).
 
 Pins, straps and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2111,7 +2114,7 @@ The built derivative keeps the plan's arrangement. Its mouth blockages
 reach 80 um up each channel at 20%, and Metal2 keeps 0.45 of its tracks in
 reserve where the grades keep 0.65, which the first attempt's clean detailed
 route in 32 s allows. The noise table still stands partly in the X channel,
-and ``doc/images/congestion_compact.png`` shows its mouth as the busiest
+and ``doc/images/congestion_compact.png`` of run 018 showed its mouth as the busiest
 place.
 
 That first closed build drew 41.67 mW at the workload against the locked
@@ -2125,14 +2128,68 @@ random inputs that prices each net's switching, and the tree's leaves aim at
 priced placement draws the lanes' busiest nets closer, which left 1 to 3
 tracks over at the X channel's mouth with a Metal2 reserve of 0.5, so the
 derivative keeps 0.45. That took the power to 40.98 mW and the paced run
-from 30.85 to 30.35 mW. Twenty attempts are recorded in run 018. The last
-0.18 mW is not closed: the tree now draws what the grade's does, and the
-rest is the flops' output nets and the logic, where the derivative's
-signal wiring is longer. Split by unit (run 019), the lanes draw 0.31 mW
-more than the grade's, spread over all eight of their units, and the other
-units 0.2 mW less, so no single unit holds the miss.
-Attempts that went lower either overflowed at global route or left setup
-about 0.1 ns above the kept margin.
+from 30.85 to 30.35 mW, where twenty attempts left it (run 018): the tree
+drew what the grade's does, and the last 0.18 mW lay in the flops' output
+nets and the logic, spread over all eight lane units (run 019).
+
+The cause was the placement density. At 0.62 the band below the strips
+holds about 519,000 um2 of the 573,000 um2 of cells, so the placer spread
+the rest into the channels and under the level memory, away from the units
+they serve: at global placement the derivative's wire came to 1.95 m
+against the 120 MHz grade's 1.78 m. Denser placements had failed on the
+tree's spread in run 016 (0.355 ns at 0.65 and 0.383 ns at 0.68, against
+the 0.30 ns limit), before the power-aware steps and the 200 ps aim. Built
+with both, the tree spread within its limit at 0.68, 0.72 and 0.80, though
+not at 0.76. Each density was built to GDS and its power measured by the
+sign-off's power check (run 020):
+
+.. list-table:: Compact derivative, placement density
+   :header-rows: 1
+
+   * - density
+     - wire at global placement
+     - ``clk_core`` spread at slow
+     - overflow (tracks)
+     - setup at slow
+     - workload power
+   * - 0.62 (run 018)
+     - 1.946 m
+     -
+     - 0
+     - +0.988 ns
+     - 40.984 mW
+   * - 0.68
+     - 1.838 m
+     - 0.263 ns
+     - 1
+     - +0.831 ns
+     - 40.934 mW
+   * - 0.72
+     - 1.829 m
+     - 0.166 ns
+     - 1
+     - +0.913 ns
+     - 40.760 mW (paced 30.165 mW)
+   * - 0.76
+     - 1.699 m
+     - 0.333 ns, over the 0.30 ns limit
+     -
+     -
+     -
+   * - **0.80 (built)**
+     - **1.664 m**
+     - **0.262 ns**
+     - **0**
+     - **+0.782 ns**
+     - **40.536 mW (paced 30.018 mW)**
+
+At 0.80 the band holds the lanes, and the wire at global placement is 7%
+below the 120 MHz grade's. The derivative now draws 0.24 mW less than that
+grade, by the power split: its clock buffers 0.26 mW less on 142.5 mm of
+clock wire, its flops and logic about the same. Each lane draws less than
+the grade's. ECO 1 on it draws 40.565 mW, and 30.044 mW in the paced run.
+The failure at 0.76 shows that the tree bounds the density: a later change
+to the placement must be judged at the tree again.
 
 As built
 ~~~~~~~~
@@ -2148,28 +2205,30 @@ As built
      - 2.405 mm2
    * - utilization at the start, routed
      - 52%, 54.6%
-     - 64.6%, 68.2%
+     - 64.6%, 68.3%
+   * - placement density
+     - 0.62
+     - 0.80
    * - global-route overflow
      - 0
      - 0
    * - setup at slow, sign-off
      - +0.840 ns
-     - +0.988 ns
+     - +0.782 ns
    * - spares
      - 2,926 in 133 clusters
-     - 2,919 in 129 clusters (1.47% of the core)
+     - 3,083 in 137 clusters (1.56% of the core)
    * - wire
      - 2.08 m
-     - 2.25 m
+     - 1.98 m
    * - workload power, sign-off
      - 40.78 mW
-     - 40.98 mW
+     - 40.54 mW
 
 The spare plan placed fewer spares than the 1.8 to 2.0% estimated, because
 the derivative has fewer reach clusters in its smaller core, and the reach
-still holds within 135 um, at placement, on the routed base and after ECO 1
-(117 um). Setup keeps 0.57 ns above the kept margin. Power misses the locked
-40.8 mW by 0.45%, on the longer signal wiring, and stays open (run 018).
+still holds within 135 um, at placement, on the routed base (115 um) and
+after ECO 1 (115 um). Setup keeps 0.37 ns above the kept margin.
 
 Size
 ----

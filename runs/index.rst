@@ -18,6 +18,26 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 021
+     - Record the compact derivative's sign-off figures at placement density 0.80 (6a30cbe)
+     - release run of the three variants and their ECOs from a clean clone, to the end
+     - 0.840, 0.588, 0.782; ECOs 0.842, 0.589, 0.788
+     - 0.000
+     - 0.054, 0.070, 0.071
+     - 0
+     - 0
+     - 3.001, 2.405
+     - SIGNOFF PASS for all six configurations; the compact ECO's hold trial fails (no clock net moved without the hold); not a release
+   * - 020
+     - Place the compact derivative's cells at density 0.80 in place of 0.62 (dedc7c8)
+     - GDS of the compact derivative at four densities, its built layout and ECO 1 with its clock nets held, sign-off of both with --record
+     - 0.782; ECO 0.788
+     - 0.000
+     - 0.071; ECO 0.072
+     - 0
+     - 0
+     - 2.405
+     - compact derivative: power 40.536 mW, 40.565 after ECO 1, within the locked 40.8 mW; both failed only on the pending row that no longer covered a failure, which was removed
    * - 019
      - Pass the global route stage's congestion report path as a list (446ac20)
      - release run of the three variants and their ECOs from a clean clone, to the end

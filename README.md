@@ -28,34 +28,34 @@ The grades' figures are those of release 1.4, built from commit 62c7002 in
 run 014, for each design after ECO 1 (its base in parentheses where it
 differs), or for the base where a check runs on the base alone. The 140 MHz
 grade's figures from project checks were recorded in run 013 on the same
-layout. The compact derivative's come from run 018 (commit 8fff513, the layouts of commit 94e1c79), with the
-sign-off run with `--record` on its base and on ECO 1; it has not been
-released. Setup,
+layout. The compact derivative's come from run 020 (the layouts of commit
+dedc7c8), with the sign-off run with `--record` on its base and on ECO 1;
+it has not been released yet. Setup,
 hold, throughput, latency, power, IR drop along the straps, DRC, LVS,
 coverage and mutants are measured by the sign-off command, the rest by the
 project's own checks (`make grade-signoff`).
 
 | target | specification | 120 MHz grade | 140 MHz grade | compact derivative |
 |---|---|---|---|---|
-| core clock, setup at slow (5% OCV, 3% uncertainty) | 8.333 ns, or 7.142 ns at 140 MHz, keeping +0.417 ns for later changes | +0.842 ns (+0.840) | +0.589 ns (+0.588) | +0.988 ns, goal at least +0.417 |
-| hold at fast, 50 ps uncertainty, functional / shift | no violation | +0.054 / +0.058 ns | +0.070 / +0.072 ns | +0.055 / +0.055 ns on the base, +0.055 ns worst after ECO 1 |
+| core clock, setup at slow (5% OCV, 3% uncertainty) | 8.333 ns, or 7.142 ns at 140 MHz, keeping +0.417 ns for later changes | +0.842 ns (+0.840) | +0.589 ns (+0.588) | +0.782 ns, goal at least +0.417 |
+| hold at fast, 50 ps uncertainty, functional / shift | no violation | +0.054 / +0.058 ns | +0.070 / +0.072 ns | +0.072 / +0.076 ns (+0.071 / +0.076) |
 | throughput | 240 Mpixel/s, or 280 at 140 MHz | 240.01 Mpixel/s | 280.03 Mpixel/s | 240.01 Mpixel/s |
 | update latency | at most 16 cycles | 15 (workload), 16 (paced) | 15 (workload), 16 at most at sensor rate | 15 (workload), 16 (paced) |
-| register file read | one cycle, every flop behind a clock gate | +2.280 ns at slow, hold +0.118 ns, 720 flops behind 34 gates | +2.218 ns (+2.222), hold +0.644 ns (+0.643), every flop gated | +1.967 ns at slow, hold +0.137 ns, 720 flops behind 34 gates (base); +1.972 ns and +0.137 ns after ECO 1 |
+| register file read | one cycle, every flop behind a clock gate | +2.280 ns at slow, hold +0.118 ns, 720 flops behind 34 gates | +2.218 ns (+2.222), hold +0.644 ns (+0.643), every flop gated | +2.282 ns at slow, hold +0.109 ns, 720 flops behind 34 gates (base) |
 | cells | about 32,000, ceiling 64,000 | 32,019 at synthesis, 32,099 from ECO 1's patched RTL | 32,392, cell area 0.80% above the 120 MHz grade's, within 5% | 32,019, the 120 MHz grade's netlist |
-| outline | 1.6:1 at 52% starting utilization, or 1,989.60 x 1,243.62 um for the compact derivative | 2,219.52 x 1,387.26 um, 54.6% routed | the same outline, 55.5% routed | 1,989.60 x 1,243.62 um at 64.6% starting utilization (65% +- 1), 68.2% routed |
+| outline | 1.6:1 at 52% starting utilization, or 1,989.60 x 1,243.62 um for the compact derivative | 2,219.52 x 1,387.26 um, 54.6% routed | the same outline, 55.5% routed | 1,989.60 x 1,243.62 um at 64.6% starting utilization (65% +- 1), placed at density 0.80, 68.3% routed |
 | pins | streams south in the hub's order, bus, clocks, resets and scan west | 180 south in order, 134 west | the 120 MHz grade's pins and order | the same edges and order at other places, straps at the same pitch and offset (`make variant-pins`) |
 | scan | eight chains, shift at 25 MHz | 8 chains of 614 or 615 flops, shift simulation passes | 8 chains, shift simulation passes | 8 chains, shift simulation passes |
-| static IR drop, current density | within 3% per rail, the kit's DC limits | 0.10% along the straps, 0.13% at 400 um crossings, 11.1% of the limit | 0.14%, 0.17%, 12.3% of the limit | 0.21% along the straps, 0.27% at 400 um crossings, 22.0% (21.8%) of the limit |
+| static IR drop, current density | within 3% per rail, the kit's DC limits | 0.10% along the straps, 0.13% at 400 um crossings, 11.1% of the limit | 0.14%, 0.17%, 12.3% of the limit | 0.14% along the straps, 0.20% at 400 um crossings, 18.3% of the limit (base) |
 | clock gating | no stage clock without a valid pixel, no needless SRAM enable | none on any bench run outside three stated residues | the same | the same (gating audit on the base) |
-| power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 40.79 mW, 0.170 nJ | 47.81 mW, 0.171 nJ | **41.02 mW (40.98), over its locked 40.8 mW, open** |
-| power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | 30.23 mW | 35.41 mW, 31.25 mW estimated at sensor rate | **30.37 mW (30.35), over its 30.23 mW target, open** |
+| power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 40.79 mW, 0.170 nJ | 47.81 mW, 0.171 nJ | 40.57 mW (40.54), goal at most 40.8 |
+| power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | 30.23 mW | 35.41 mW, 31.25 mW estimated at sensor rate | 30.04 mW (30.02), 30.05 mW estimated at sensor rate |
 | DRC, LVS, antennas, signal layers Metal1 to Metal5 | clean | clean | clean | clean |
 | coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps, 29 of 30 and 20 of 20 mutants; the survivor is proved unable to change an output (`make mutant-proof`) | met | met |
-| timing models | each corner near flat timing through the ports | within 4 ps optimistic and 9 ps pessimistic | within 13 ps | within 9 ps optimistic and 18 ps pessimistic, on the base and after ECO 1 |
-| clock pins | `clk_axil` within 100 ps of `clk_core` | tolerates 206 ps late, 239 ps early | 196 ps late, 206 ps early | tolerates 231 ps late, 226 ps early |
-| spare cells | a free spare of each type within 135 um of every logic cell | worst 120 um, up to 269 um after ECO 1 (reported only) | worst 114 um, also after ECO 1 | worst 117 um on the base, 117 um after ECO 1 |
-| ECO 1 | metal only, on spares alone | 22 spares, 54 nets rerouted | 22 spares, 59 nets rerouted | 22 spares, 52 nets of the script and 1 neighbour, no clock net changed |
+| timing models | each corner near flat timing through the ports | within 4 ps optimistic and 9 ps pessimistic | within 13 ps | within 8 ps optimistic and 12 ps pessimistic on the base (run 020) |
+| clock pins | `clk_axil` within 100 ps of `clk_core` | tolerates 206 ps late, 239 ps early | 196 ps late, 206 ps early | tolerates 303 ps late, 253 ps early |
+| spare cells | a free spare of each type within 135 um of every logic cell | worst 120 um, up to 269 um after ECO 1 (reported only) | worst 114 um, also after ECO 1 | worst 115 um on the base, 115 um after ECO 1 |
+| ECO 1 | metal only, on spares alone | 22 spares, 54 nets rerouted | 22 spares, 59 nets rerouted | 22 spares, 59 nets of the script and 1 neighbour, no clock net changed |
 
 ## Closed and open
 
@@ -70,34 +70,25 @@ Closed:
   spares alone, in both grades.
 - The hand-off views of both grades are committed with their manifests, and
   their pins and pin order agree.
-- The compact derivative is built in 1,989.60 x 1,243.62 um with 0 overflow
-  at global route, setup +0.988 ns and hold +0.055 ns at sign-off, and ECO 1
-  on it holds every clock net (53 nets changed, none a clock net). Its views
-  are in `views/compact/` and keep the 120 MHz grade's pins by edge and
-  rank and its straps' pitch and offset. Every check of the sign-off but its
-  power goal passed on the base and on ECO 1, and so did every project
-  check with its bad input but the power split (runs 018 and 019).
+- The compact derivative is built in 1,989.60 x 1,243.62 um, placed at
+  density 0.80, with 0 overflow at global route, setup +0.782 ns and hold
+  +0.071 ns at sign-off, and workload power 40.54 mW (40.57 mW after
+  ECO 1) within its locked 40.8 mW; the paced run draws 30.02 mW (30.04)
+  against the 30.23 mW target (run 020). ECO 1 on it holds every clock net
+  (60 nets changed, none a clock net). Its views are in `views/compact/`
+  and keep the 120 MHz grade's pins by edge and rank and its straps' pitch
+  and offset.
 - The equivalence chain is proved: every synthesized netlist against its
   RTL with all compare points decided, and the final netlist against it.
 
 Open:
 
-- The compact derivative misses its locked workload power: 40.98 mW on the
-  base and 41.02 mW after ECO 1, against 40.8 mW. Power-aware placement
-  and repair and a 200 ps aim at the tree's leaves took it down from
-  41.67 mW; its clock tree now draws what the 120 MHz grade's does, and the
-  0.2 mW left is in the flops' output nets and the logic, whose wiring is
-  longer (2.25 m of signal wire against 2.08 m). The lanes draw 0.31 mW
-  more, spread over all eight of their units, in a band below the strips
-  424.7 um high against about 580 um (run 019). Twenty attempts went no lower
-  without overflow at global route or setup near the kept margin (runs 016
-  and 018, `signoff/pending`). Its paced run draws 30.37 mW against the
-  30.23 mW target for the same reason.
-- Release 1.5 is not made. The release run from a clean checkout of commit
-  446ac20 (run 019) rebuilt all three layouts byte for byte and gave
-  SIGNOFF PASS for both grades and their ECOs, but the release bars leave no
-  item open, and both compact configurations failed on their power goal
-  alone.
+- Release 1.5 is not made. Its release run from a clean checkout of commit
+  6a30cbe (run 021) rebuilt all three layouts byte for byte and gave
+  SIGNOFF PASS with LOCK PASS for all six configurations, and every project
+  check passed but one: the compact ECO's hold trial, which expects the ECO
+  made without its clock nets held to move a clock net, and on this layout
+  it moved none. The trial stays in as a listed miss.
 - The 140 MHz grade keeps only 0.171 ns above the kept margin, and its setup
   moved by 0.1 to 0.2 ns between runs.
 - In the 120 MHz grade the spare reach after ECO 1 is up to 269 um, beyond
@@ -109,8 +100,7 @@ Every other thin or unchecked point is listed in
 ## Releases
 
 - **Release 1.5** (the compact derivative) is not made: its release run
-  (run 019) fails only on the compact derivative's power goal. See Open
-  above.
+  (run 021) fails only on the compact ECO's hold trial. See Open above.
 - **Release 1.4** is commit 62c7002 (*Start another grade's make without both
   flow paths that the calling make exports, ...*). It adds the 140 MHz grade
   of the frozen RTL in the same outline, pins and pin order, with ECO 1 made
