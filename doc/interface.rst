@@ -192,7 +192,10 @@ Markers
   On every joined beat inside a frame, each input's ``tuser`` and ``tlast``
   must be high exactly where the frame's position says. A mismatch on an input
   sets that input's sticky flag (STATUS.PIX_MARKER_ERROR or
-  STATUS.STATE_MARKER_ERROR) and aborts the frame. Back halves that have
+  STATUS.STATE_MARKER_ERROR) and aborts the frame. The flag is set on the
+  ``clk_core`` edge that joins the faulty pair: with the sink ready and no
+  earlier beat waiting in either input slice, the edge after the pair is
+  accepted. Back halves that have
   started finish and leave on state out; rows stored in the line window are
   discarded, so state out ends the frame short, and FRAME_COUNT does not
   count it. Each input then drops beats up to its own next start of frame, and
@@ -354,8 +357,10 @@ so a write during a frame can also change the ghost test of pixels near it.
      - both pixels of the beat use the new entry
    * - NOISE_TABLE write during a frame, any other ``state_out`` beat
      - each of the two pixels uses either entry, independently of the other
-   * - STATUS W1C write on the edge that a marker error sets the same flag
-     - the flag stays set
+   * - STATUS W1C write
+     - E takes the write and F is the next ``clk_core`` edge. The flags
+       written with one are cleared on F, and a flag that a marker error sets
+       on F or later stays set
    * - markers that disagree between the two inputs
      - a marker error on the input whose marker is out of place; both flags
        when both are
@@ -368,12 +373,21 @@ so a write during a frame can also change the ghost test of pixels near it.
    * - access in the first ``clk_axil`` cycle after ``rst_axil_n`` rises
      - held off until the synchronizer releases (two ``clk_axil`` edges), then
        completes normally
-   * - access in the ``clk_axil`` cycle in which ``rst_core_n`` falls
-     - ``awready``, ``wready`` and ``arready`` fall as the pin falls, before
-       any clock edge, so the access is held off (no SLVERR). A response
-       already waiting (``bvalid`` or ``rvalid``) is still delivered. A
-       transfer taken on an earlier edge completes, including its noise-table
-       or STATUS request
+   * - access while ``rst_core_n`` falls
+     - ``awready``, ``wready`` and ``arready`` fall on the second
+       ``clk_axil`` edge after the pin falls (*Resets*), so a later access is
+       held off (no SLVERR). A transfer taken on or before that edge
+       completes, including its noise-table or STATUS request, and a
+       response already waiting (``bvalid`` or ``rvalid``) is still delivered
+   * - ``state_out`` beat while ``rst_core_n`` falls
+     - ``state_out`` keeps its word up to the third ``clk_core`` edge after
+       the pin falls, and ``state_out_tvalid`` falls on that edge. A beat
+       transferred on or before it is whole
+   * - access while ``rst_axil_n`` falls
+     - the readies, ``bvalid`` and ``rvalid`` fall on the second ``clk_axil``
+       edge after the pin falls. A NOISE_TABLE write taken on or before that
+       edge writes its entry on F with its own address and data; no response
+       is delivered
    * - access in the first cycle after ``rst_core_n`` rises
      - held off until the ``clk_axil`` synchronizer of ``rst_core_n`` has
        released (two ``clk_axil`` edges) and the core is out of reset (three
@@ -419,22 +433,31 @@ else below is inside the block.
    * - STATUS write-one-to-clear requests
      - ``clk_axil`` to ``clk_core``
      - pulse of one ``clk_axil`` cycle
-     - a flag that is set on the same edge stays set
+     - E takes the write and F is the next ``clk_core`` edge. The flags
+       written with one are cleared on F, and a flag that a marker error sets
+       on F or later stays set
    * - STATUS, FRAME_COUNT, core ready
      - ``clk_core`` to ``clk_axil``
      - level and multi-bit
      - sampled on a ``clk_axil`` edge one ``clk_core`` period after launch
-   * - ``rst_core_n``, ``rst_axil_n``
-     - pin to its own clock
+   * - ``rst_core_n``
+     - pin to ``clk_core``
      - asynchronous reset
-     - two-flop synchronizers, one releasing only on a clock edge and one
-       that asserts and releases on clock edges
+     - two two-flop synchronizers: one that clears at once and releases on a
+       clock edge, which clears only the input slices, and one that asserts
+       and releases on clock edges, which resets every other ``clk_core``
+       flop
    * - ``rst_core_n``
      - pin to ``clk_axil``
      - asynchronous reset
-     - a two-flop synchronizer that asserts at once and releases on the
-       second ``clk_axil`` edge. Its output gates ``awready``, ``wready`` and
-       ``arready``
+     - a two-flop synchronizer that asserts and releases on ``clk_axil``
+       edges. Its output gates ``awready``, ``wready`` and ``arready``
+   * - ``rst_axil_n``
+     - pin to ``clk_axil``
+     - asynchronous reset
+     - a two-flop synchronizer that asserts and releases on ``clk_axil``
+       edges. Its output resets every ``clk_axil`` flop and gates the readies,
+       ``bvalid`` and ``rvalid``
    * - ``scan_en``, ``test_mode``
      - pin
      - static
@@ -450,30 +473,45 @@ Resets
 ------
 
 Either reset pin may fall at any time, with its clock running or stopped.
-The handshake outputs behind it fall at once, without a clock edge. The pin
-must then stay low until at least three rising edges of its own clock have
-occurred while it is low. With the clocks stopped, the reset must therefore
-stay low until the clock has run for three edges. A shorter pulse can drop the
-handshakes without resetting the logic behind them, and is not allowed.
+Every output but ``pix_in_tready`` and ``state_in_tready`` changes only on a
+rising edge of its own clock, also when a reset falls, so both sides of every
+port see a transfer alike: it is taken on an edge and completes, or it is not
+taken. The pin must stay low until at least three rising edges of its own
+clock have occurred while it is low. With the clocks stopped, the reset must
+therefore stay low until the clock has run for three edges, and the outputs
+behind it hold until then. A shorter pulse can clear the input slices without
+resetting the logic behind them, and is not allowed.
 
-While ``rst_core_n`` is low, ``pix_in_tready``, ``state_in_tready`` and
-``state_out_tvalid`` are low. ``awready``, ``wready`` and ``arready`` are low
-from the moment the pin falls, so the register bus takes no transfer. It holds
-requests off rather than answer them with SLVERR. A response already waiting
-(``bvalid`` or ``rvalid``) is still delivered, and a transfer taken before the
-fall completes, including its noise-table or STATUS request. Beats in the
-slices and the pipeline are lost, the frame is abandoned, and STATUS and
-FRAME_COUNT clear. The noise table, the staging registers and CTRL keep their
-contents. After the pin rises, the bus stays held off until the ``clk_axil``
-synchronizer of ``rst_core_n`` has released and the core is out of reset
-(*Where requests meet*).
+Below, the n-th edge of a clock is its n-th rising edge after the pin falls.
+A pin that falls within a flop's setup time before the first edge can be
+counted from the next edge instead, so every edge named here may be one
+later.
+
+While ``rst_core_n`` is low, ``pix_in_tready`` and ``state_in_tready`` are
+low from the moment the pin falls, and the beats in the input slices are
+lost. ``state_out`` keeps its word and the usual rules up to the third
+``clk_core`` edge: a beat transferred on or before that edge is transferred
+whole, and after it ``state_out_tvalid`` is low. ``awready``, ``wready`` and
+``arready`` are low after the second ``clk_axil`` edge, so the register bus
+holds requests off rather than answer them with SLVERR. A transfer taken on
+or before that edge completes: its response is delivered, a NOISE_TABLE entry
+is written on F, a staging register or CTRL is written, and a STATUS W1C
+request clears what the core reset clears anyway. A response already waiting
+(``bvalid`` or ``rvalid``) is still delivered. Beats in the pipeline and the
+output slice are lost, the frame is abandoned, and STATUS and FRAME_COUNT
+clear on the third ``clk_core`` edge. The noise table, the staging registers
+and CTRL keep their contents. After the pin rises, the bus stays held off
+until the ``clk_axil`` synchronizer of ``rst_core_n`` has released and the
+core is out of reset (*Where requests meet*).
 
 While ``rst_axil_n`` is low, ``awready``, ``wready``, ``arready``, ``bvalid``
-and ``rvalid`` are low. The staging registers, CTRL and the table-write
-request return to their reset values on the third ``clk_axil`` edge after
-the pin falls. A response that was waiting is lost. The core finishes the
-current frame with its shadows; since ENABLE is then clear, no new frame
-starts.
+and ``rvalid`` are low after the second ``clk_axil`` edge. A response that is
+waiting then is lost. A write taken on or before that edge acts whole: a
+NOISE_TABLE entry is written on F with its own address and data, and a
+register that it writes takes the new value until the reset returns it. The
+staging registers, CTRL and the table-write request return to their reset
+values on the third ``clk_axil`` edge. The core finishes the current frame
+with its shadows; since ENABLE is then clear, no new frame starts.
 
 The noise table has no reset. Software loads it, and the staging registers,
 before setting ENABLE.
