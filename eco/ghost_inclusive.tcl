@@ -163,7 +163,7 @@ for {set lane 0} {$lane < 2} {incr lane} {
 # inverting gate gives the active-high reset, a buffering one the active-low
 # reset, which takes an inverter on the data and a NAND2 instead.
 set bank_bit [register "u_regbank.ghost_threshold\[0\]"]
-set stage [register "u_axil_reset.g_sync.sync_stages\[1\]"]
+set stage [register "u_axil_reset.sync_stages\[1\]"]
 set reset_gate ""
 foreach iterm [[pin_net $stage Q] getITerms] {
   set inst [$iterm getInst]
