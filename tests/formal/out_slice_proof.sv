@@ -29,14 +29,13 @@ module out_slice_proof #(
   assign scan_en = 1'b0;
 
   // RESETS
-  logic core_arst_n;
   logic core_srst_n;
 
-  hdr_reset_sync u_core_reset (
+  hdr_reset_sync #(.ASYNC_OUTPUT(1'b0)) u_core_reset (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .arst_n    (core_arst_n),
+    .arst_n    (),
     .srst_n    (core_srst_n)
   );
 
@@ -111,7 +110,8 @@ module out_slice_proof #(
   hdr_stream_slice #(.WIDTH(74)) u_out_slice (
     .clk       (clk_core),
     .scan_en   (scan_en),
-    .arst_n    (core_arst_n),
+    .arst_n    (1'b1),
+    .srst_n    (core_srst_n),
     .in_data   (out_word),
     .in_valid  (push),
     .in_ready  (out_ready_flag),
@@ -135,7 +135,8 @@ module out_slice_proof #(
   hdr_stream_slice #(.WIDTH(74)) u_mutant_slice (
     .clk       (clk_core),
     .scan_en   (scan_en),
-    .arst_n    (core_arst_n),
+    .arst_n    (1'b1),
+    .srst_n    (core_srst_n),
     .in_data   (out_word),
     .in_valid  (push),
     .in_ready  (mutant_ready_flag),
@@ -189,7 +190,7 @@ module out_slice_proof #(
 
   // PROPERTIES
   always @* begin
-    if (checking && core_arst_n) begin
+    if (checking && core_srst_n) begin
       ready_before_push: assert (!push || out_ready_flag);
     end
     if (checking) begin
