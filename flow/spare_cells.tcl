@@ -421,14 +421,20 @@ if {$spare_cover_rows} {
     set best_place [centroid [dict get $open $best_key]]
     set best_reached 0
     lassign $best_key column row
+    # Each try is judged where legalization puts it, since a shift of a few
+    # rows can take the last open sample of a bin out of reach. The
+    # legalization counters count only the cluster that is placed.
     if {[dict exists $tries $best_key]} {
       foreach try [dict get $tries $best_key] {
+        set counters [list $moved $cleared]
+        set legal_try [legal_place {*}$try]
+        lassign $counters moved cleared
         set reached 0
         foreach near_column [list [expr {$column - 1}] $column [expr {$column + 1}]] {
           foreach near_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
             if {![dict exists $open [list $near_column $near_row]]} continue
             foreach point [dict get $open [list $near_column $near_row]] {
-              if {[distance_to $point $try] <= $reach} {
+              if {[distance_to $point $legal_try] <= $reach} {
                 incr reached
               }
             }
