@@ -17,13 +17,13 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 scheme = "reset"
 from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous pin, released through the two-flop core reset synchronizer on clk_core and through a two-flop synchronizer on clk_axil whose output holds the register bus off"
+reason = "asynchronous pin into two-flop synchronizers: on clk_core one that clears the input slices at once and releases on an edge and one that asserts and releases on edges for every other core flop, and on clk_axil one that asserts and releases on edges and holds the register bus off"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_axil_n"]
 modes = ["func"]
-reason = "asynchronous pin, released through the two-flop register bus reset synchronizer"
+reason = "asynchronous pin into a two-flop synchronizer on clk_axil that asserts and releases on edges for every bus flop and handshake"
 
 [[crossing]]
 scheme = "other"
