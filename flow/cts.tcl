@@ -121,6 +121,32 @@ while {$emptied} {
 puts "cts: removed $removed_buffers clock buffers and inverters without load"
 estimate_parasitics -placement
 
+# ROOT FANOUT
+# The tree builder can leave clock gates on a clock's port net. Beyond the
+# fanout limit, the loads that are no tree cells go under buffers of their
+# own, a limit's worth each in order along x.
+set root_buffers 0
+foreach clock $clock_names {
+  set root_net [get_nets -of_objects [get_ports $clock]]
+  if {[load_count $root_net] <= $clock_fanout_limit} continue
+  set sinks {}
+  foreach iterm [[$block findNet [get_full_name $root_net]] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set lib_cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+    if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} continue
+    lappend sinks [list [[$inst getBBox] xMin] [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set first 0} {$first < [llength $sinks]} {incr first $clock_fanout_limit} {
+    set group [lmap sink [lrange $sinks $first [expr {$first + $clock_fanout_limit - 1}]] {lindex $sink 1}]
+    insert_buffer -buffer_cell $clock_buffer -load_pins $group -buffer_name root_split -net_name root_split
+    incr root_buffers
+  }
+  puts "cts: $clock root net split, [llength $sinks] loads under $root_buffers buffers"
+}
+estimate_parasitics -placement
+
 # CLOCK PINS
 # Where an SRAM clock climbed to the clock pin's own net, the pin drives that
 # SRAM's buffer across the die. One buffer beside the pin then takes every
