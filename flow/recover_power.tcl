@@ -48,7 +48,7 @@ write_sizes $out_dir/sizes_before.rpt
 # repair.
 # Drivers of SRAM inputs keep their size. Those pins have the tightest slew
 # limit on the die, and a smaller driver of A_MEN missed it at sign-off.
-set recover_margin 0.0
+set recover_margin $recover_setup_margin
 set macro_drivers {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -79,8 +79,9 @@ puts "kept the size of [dict size $macro_drivers] drivers of SRAM inputs"
 # misses are compared with the count before. Drivers of SRAM inputs are left
 # alone, because those pins have the tightest slew limit on the die.
 # The hold repair below sizes cells up again where setup falls under the
-# timer's allowance for wires still to come, so this margin is the larger.
-set downsize_margin 0.15
+# timer's allowance for wires still to come, so this margin is 0.15 ns
+# larger.
+set downsize_margin [expr {$recover_margin + 0.15}]
 set db [ord::get_db]
 set candidates {}
 foreach inst [$block getInsts] {

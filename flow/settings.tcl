@@ -211,8 +211,26 @@ if {$::env(GRADE) eq "compact"} {
 }
 
 # timing repair
+# The 140 MHz grade reached only +0.34 ns at placement on the mended RTL and
+# +0.29 ns at sign-off, below the +0.417 ns kept margin, so its repair aims
+# at that margin.
 set setup_margin 0.05
 set hold_margin  0.10                ;# the SRAMs' hold times need it
+if {$::env(GRADE) eq "140"} {
+  set setup_margin 0.45
+}
+
+# power recovery
+# Recovery sizes cells down to this setup slack on the global-route
+# estimate, which mostly reads 0.6 to 0.8 ns below sign-off. On the mended
+# RTL the worst paths of the 140 MHz grade and the compact derivative read
+# only 0.13 and 0.17 ns better at sign-off than on the global routes, so
+# their recovery keeps the +0.417 ns kept margin, a sign-off goal of the
+# derivative.
+set recover_setup_margin 0.0         ;# ns
+if {$::env(GRADE) in {140 compact}} {
+  set recover_setup_margin 0.417
+}
 
 # global routing and antennas
 # Crowding Metal2 slows detailed routing most, so it keeps the most spare capacity.
