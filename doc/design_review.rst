@@ -15,7 +15,8 @@ them (release 1.3). The frozen RTL did not change. A reading of release 1.3 gave
 a review of the plan for the 140 MHz grade G1 to G5 (release 1.4). A
 reading of release 1.4's documents gave J1 to J6, and a review of the plan
 for the compact derivative K1 to K5. The derivative's own work is entered as
-A1 to A6 (release 1.5).
+A1 to A6 (release 1.5). A reading of the reset and status logic gave M1 and
+M2, which changed the RTL and every layout.
 
 .. list-table::
    :header-rows: 1
@@ -118,8 +119,8 @@ A1 to A6 (release 1.5).
      - medium
      - Each reset has a second synchronizer whose output asserts and releases
        on clock edges. It resets every flop that crosses to the other domain
-       and the flops that feed them. Only the handshake outputs see the
-       asynchronous form.
+       and the flops that feed them. Only the input slices see the
+       asynchronous form (M1).
      - bench runs ``reset_axil`` and ``reset_core``, crossing check
    * - R4
      - A source at sensor rate has one-cycle gaps inside lines, which adds a
@@ -146,9 +147,10 @@ A1 to A6 (release 1.5).
      - high
      - One rule in the interface and the integration notes: a reset may fall
        at any time and must stay low for three edges of its own clock. A
-       synchronizer of ``rst_core_n`` on ``clk_axil`` gates ``awready``,
-       ``wready`` and ``arready`` from the moment the pin falls, so requests
-       are held off; a waiting response is still delivered.
+       synchronizer of ``rst_core_n`` on ``clk_axil`` closes ``awready``,
+       ``wready`` and ``arready`` on the second bus edge after the fall (M1),
+       so later requests are held off; a waiting response is still
+       delivered.
      - bench run ``reset_core`` (writes in the first bus cycle after the fall,
        with clocks running and stopped, and after the rise); it fails on the
        RTL before the fix
@@ -681,3 +683,30 @@ A1 to A6 (release 1.5).
        made.
      - run 021 (release run on run 020's layout); run 019; run 017
        (stopped); runs 018 and 020 (records)
+   * - M1
+     - A reset that fell between clock edges reached ``awready``, ``wready``,
+       ``arready``, ``bvalid``, ``rvalid`` and ``state_out`` without an edge.
+       A master could count a read as taken while the bank saw no take, so
+       ``rvalid`` never came and the bus hung, and a table-write request
+       could meet address and data that were already clearing. The sink
+       could take a state word with part of its bits cleared.
+     - high
+     - Every output but the input streams' ``tready`` changes on its own
+       clock's edges. The bus readies, ``bvalid`` and ``rvalid`` are gated
+       by the synchronous outputs of the two ``clk_axil`` synchronizers, and
+       the state-out slice resets on a ``clk_core`` edge. A transfer taken
+       before the readies close completes. The synchronizers' test bypass is
+       a kit multiplexer, so the timer sees no path from a reset pin to an
+       output in mode ``func``.
+     - bench runs ``reset_core`` and ``reset_axil`` (outputs checked for a
+       change between edges, and transfers taken on the edges after a fall);
+       they fail on the RTL before the fix
+   * - M2
+     - The STATUS write-one-to-clear pulse lasts one bus cycle, so two core
+       edges saw it, and a marker error that set its flag on the first
+       (F) was cleared on the second.
+     - medium
+     - The clear acts on F alone, and a flag that an error sets on F or
+       later stays set.
+     - bench run ``markers`` (the W1C swept across the edge that sets the
+       flag); it fails on the RTL before the fix

@@ -90,19 +90,23 @@ Resets
 ------
 
 Either reset pin may fall at any time, alone or together with the other,
-with its clock running or stopped. The handshake outputs behind it fall at
-once, without a clock edge. The pin must then stay low until at least three
-rising edges of its own clock have occurred while it is low, so with the
-clocks stopped the SoC keeps the reset low until the clock has run for three
-edges. A shorter pulse can drop the handshakes without resetting the logic
-behind them, and is not allowed.
+with its clock running or stopped. The pin must then stay low until at
+least three rising edges of its own clock have occurred while it is low, so
+with the clocks stopped the SoC keeps the reset low until the clock has run
+for three edges. A shorter pulse can clear the input slices without
+resetting the logic behind them, and is not allowed.
 
 Each reset is synchronized inside the block, so the SoC needs no reset
-synchronizer of its own. ``rst_core_n`` also enters a synchronizer on
-``clk_axil``, which holds the register bus off from the moment the pin falls.
-A response already waiting is still delivered. After release, the core takes
-two ``clk_core`` edges and the register bus two ``clk_axil`` edges before they
-accept transfers, and the bus also waits for the core to leave reset.
+synchronizer of its own. Every output but ``pix_in_tready`` and
+``state_in_tready`` changes only on a rising edge of its own clock, also
+when a reset falls. The bus readies close on the second ``clk_axil`` edge
+after either pin falls, ``bvalid`` and ``rvalid`` also on that edge after
+``rst_axil_n`` falls, and ``state_out_tvalid`` falls on the third
+``clk_core`` edge after ``rst_core_n`` falls. A transfer taken before then
+completes on both sides. A response already waiting when ``rst_core_n``
+falls is still delivered. After release, the core takes two ``clk_core``
+edges and the register bus two ``clk_axil`` edges before they accept
+transfers, and the bus also waits for the core to leave reset.
 ``test_mode`` bypasses every synchronizer. The port-level rules are in
 *Parrotlet-HDR interface*, Resets.
 
@@ -112,15 +116,14 @@ them, and the SoC constrains them as asynchronous inputs. The SoC must
 guarantee at each pin:
 
 * that it is driven from a flop or from the reset controller, with no
-  glitch, because any low pulse clears the synchronizers at once;
+  glitch, because any low pulse clears the input slices at once;
 * the low time given above, at least three rising edges of its own clock.
 
 Inside the block the pin reaches its synchronizers within one core period
-(8.333 ns, clock latency aside), and the outputs behind it change without a
-clock edge when the pin falls. ``pix_in_tready``, ``state_in_tready``,
-``state_out_tvalid`` and the bus handshakes fall, and ``state_out_tdata``,
-``tuser`` and ``tlast`` clear. The delays from the pin, from the hand-off
-check's read-back (``make handoff``, run 008), are:
+(8.333 ns, clock latency aside). Only ``pix_in_tready`` and
+``state_in_tready`` change without a clock edge, and they fall when
+``rst_core_n`` falls. The delays from the pin, from the hand-off check's
+read-back (``make handoff``, run 022), are:
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +169,14 @@ check's read-back (``make handoff``, run 008), are:
      - 0.729 to 0.996
      - 0.466 to 0.633
 
-Logic in the SoC that samples these outputs must be held in reset over the
-same time, or treat their fall at reset assertion as asynchronous. An SoC
-that asserts a reset from a flop of the receiving clock and times the fall
-adds these delays to its own path (the slow maximum for setup, the fast
-minimum for hold). In scan shift ``test_mode`` bypasses the synchronizers,
-and the reset pins are timed like every other input (Scan shift port
-budgets, below).
+A stream source that samples ``pix_in_tready`` or ``state_in_tready`` must
+treat their fall at reset assertion as asynchronous. The beats that it then
+offers are dropped with the slices' contents, as the reset rule already
+loses them. An SoC that asserts ``rst_core_n`` from a flop of ``clk_core``
+and times the fall adds these delays to its own path (the slow maximum for
+setup, the fast minimum for hold). In scan shift ``test_mode`` bypasses the
+synchronizers, and the reset pins are timed like every other input (Scan
+shift port budgets, below).
 
 Software sequence
 -----------------

@@ -386,8 +386,8 @@ so a write during a frame can also change the ghost test of pixels near it.
    * - access while ``rst_axil_n`` falls
      - the readies, ``bvalid`` and ``rvalid`` fall on the second ``clk_axil``
        edge after the pin falls. A NOISE_TABLE write taken on or before that
-       edge writes its entry on F with its own address and data; no response
-       is delivered
+       edge writes its entry on F with its own address and data. Its
+       response is offered until that edge and then lost
    * - access in the first cycle after ``rst_core_n`` rises
      - held off until the ``clk_axil`` synchronizer of ``rst_core_n`` has
        released (two ``clk_axil`` edges) and the core is out of reset (three
@@ -482,7 +482,9 @@ therefore stay low until the clock has run for three edges, and the outputs
 behind it hold until then. A shorter pulse can clear the input slices without
 resetting the logic behind them, and is not allowed.
 
-Below, the n-th edge of a clock is its n-th rising edge after the pin falls.
+In test mode the synchronizers are bypassed, and the outputs behind a reset
+follow its pin. Below, the n-th edge of a clock is its n-th rising edge after
+the pin falls.
 A pin that falls within a flop's setup time before the first edge can be
 counted from the next edge instead, so every edge named here may be one
 later.

@@ -366,26 +366,28 @@ other. A path from ``clk_axil`` to ``clk_core`` has one core period, and a path
 back has one core period too, because the core edge between two bus edges
 launches it.
 
-Each reset is active low and enters its own synchronizer. ``*_arst_n`` asserts
-at once and releases on the second clock edge after the pin, for the flops that
-must stop at once (stream and bus handshakes). ``*_srst_n`` asserts and releases
-on clock edges, two edges after the pin, for every flop whose output crosses to
-the other domain and for the flops that feed them, so that every flop of a
-crossing leaves and enters reset on one known edge. ``rst_core_n`` also
-enters a synchronizer on ``clk_axil`` with only the asynchronous output, which
-holds the register bus handshakes low from the moment the pin falls, before the
-core's own synchronizer has reached its flops. In test mode every synchronizer
-is driven straight from the pin.
+Each reset is active low and enters a two-flop synchronizer in each domain
+that it resets. ``*_srst_n`` asserts and releases on clock edges, two edges
+after the pin, and resets every flop but the input slices', so that every
+output but the input streams' ``tready`` changes on its own clock's edges
+and every flop of a crossing leaves and enters reset on one known edge.
+``core_arst_n`` asserts at once and releases on the second clock edge after
+the pin, for the input slices alone, whose ``tready`` falls with the pin.
+``rst_core_n`` also enters a synchronizer on ``clk_axil``, whose output holds
+the register bus readies low from the second bus edge after the pin falls
+without waiting for ``clk_core``. In test mode a kit multiplexer drives
+every synchronizer output straight from the pin.
 
-* While ``rst_core_n`` is asserted, no stream accepts or presents a transfer
-  and the register bus accepts nothing. The noise table and the staging
+* While ``rst_core_n`` is asserted, the register bus takes nothing after
+  its second edge and a transfer taken before then completes. State out
+  keeps its word up to the third core edge. The noise table and the staging
   registers keep their contents. After release each input drops beats up to
   its own next start of frame.
-* While ``rst_axil_n`` alone is asserted, the register bus accepts nothing,
-  the staging registers and the table-write request return to their reset
-  values on a bus clock edge, and the ENABLE bit is clear. The current frame
-  finishes with its shadows, and no new frame starts until software sets
-  ENABLE again.
+* While ``rst_axil_n`` alone is asserted, the register bus takes nothing
+  after its second edge, the staging registers and the table-write request
+  return to their reset values on the third bus edge, and the ENABLE bit is
+  clear. The current frame finishes with its shadows, and no new frame
+  starts until software sets ENABLE again.
 
 .. list-table::
    :header-rows: 1

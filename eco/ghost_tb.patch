@@ -1,8 +1,8 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index ce9a001..d99c75f 100644
+index 14bb0a4..e246d53 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -139,11 +139,13 @@ Runs
+@@ -155,11 +155,13 @@ Runs
       - extremes
       - as ``sizes``
       - saturation, ties and clamps through the outputs, a sweep of the
@@ -16,9 +16,9 @@ index ce9a001..d99c75f 100644
 +     - frame 0 with ``test_mode`` high and ``scan_en`` low throughout, on
 +       the reset value of GHOST_THRESHOLD
  
- ``reset_core`` clears ENABLE in the middle of the second frame 0 and then
- asserts the core reset while both sources keep offering beats, and a register
-@@ -281,8 +283,9 @@ The rule names only port events, so it holds for any pipeline depth. The run
+ ``reset_core`` clears ENABLE in the middle of the second frame 0 and stalls
+ the sink, so that ``state_out`` beats wait, and then asserts the core reset
+@@ -319,8 +321,9 @@ The rule names only port events, so it holds for any pipeline depth. The run
  prints the number of pixels in each class and fails unless every entry was
  rewritten and every class holds pixels.
  
@@ -30,7 +30,7 @@ index ce9a001..d99c75f 100644
  31) and sweeps the prior variance ``P`` and the noise variance ``R`` through
  both columns of every pair, so that each lane's divider sees ``K`` over its
  whole range, ``S`` of every length from 2 to 19 bits, ``P = R``, ``P`` next
-@@ -294,15 +297,33 @@ change of one code in ``K`` reach the output. The fourth frame puts pixels on
+@@ -332,15 +335,33 @@ change of one code in ``K`` reach the output. The fourth frame puts pixels on
  every threshold in both lanes and all four channels. A pixel above a
  threshold has d² = T·S + 1 and a rounding of R that is one code short of its
  next step. A pixel at a threshold has d² = T·S and R exactly on a step. Its
@@ -69,18 +69,18 @@ index ce9a001..d99c75f 100644
  ``markers`` works out from the beat lists which input's markers go wrong
  first in each cut frame. When that happens inside the frame's own beats, the
 diff --git a/tb/parrotlet_hdr_tb.sv b/tb/parrotlet_hdr_tb.sv
-index e4d1a22..bc9cc3e 100644
+index abf73c0..0e16c17 100644
 --- a/tb/parrotlet_hdr_tb.sv
 +++ b/tb/parrotlet_hdr_tb.sv
-@@ -20,6 +20,7 @@ module parrotlet_hdr_tb;
-   localparam int RESET_EDGES    = 3;                // shortest legal reset, in edges of its own clock
+@@ -22,6 +22,7 @@ module parrotlet_hdr_tb;
+   localparam int BUS_EDGES      = 2;                // clk_axil edges of either reset on which the bus can still take
    localparam int RELEASE_EDGES  = 8;                // bus edges after a core reset by which an access is taken
    localparam int NEVER          = 1 << 30;
 +  localparam int GHOST_SUM_MAX  = 27;               // nine levels of at most 3
  
    // BUS CODES
    localparam logic [1:0] OKAY   = 2'b00;
-@@ -175,6 +176,13 @@ module parrotlet_hdr_tb;
+@@ -177,6 +178,13 @@ module parrotlet_hdr_tb;
    int    out_first [MAX_FRAMES];
    int    lead_count [2][MAX_FRAMES + 1];            // beats an idle input drops before the start beat
  
@@ -94,7 +94,7 @@ index e4d1a22..bc9cc3e 100644
    // TIME BASE
    int cycle;                                        // index of the next clk_core rising edge
    int last_stream_progress;
-@@ -327,7 +335,7 @@ module parrotlet_hdr_tb;
+@@ -339,7 +347,7 @@ module parrotlet_hdr_tb;
        0: return 32'd1920;
        1: return 32'd1080;
        2: return 32'h100;
@@ -103,7 +103,7 @@ index e4d1a22..bc9cc3e 100644
        8: return 32'h040;
        9: return 32'h090;
        10: return 32'h190;
-@@ -851,8 +859,128 @@ module parrotlet_hdr_tb;
+@@ -932,8 +940,128 @@ module parrotlet_hdr_tb;
        end_run();
      $display("case %s: %0d frames, KNOTS %0d, %0d input beats, %0d output beats", name, frame_total, knots,
               pix_total, out_total);
@@ -232,7 +232,7 @@ index e4d1a22..bc9cc3e 100644
    // MARKER ERRORS
    // The first joined beat whose markers differ from the frame's geometry
    // names the input or inputs that raise a flag. When one list ends first,
-@@ -2411,7 +2539,18 @@ module parrotlet_hdr_tb;
+@@ -2710,7 +2838,18 @@ module parrotlet_hdr_tb;
    // straight from their pins.
    task automatic run_test_mode();
      int slot;
@@ -252,7 +252,7 @@ index e4d1a22..bc9cc3e 100644
      write_register(ADDR_CTRL, 1);
      slot = schedule_frame(0);
      void'(expect_frame(0, MODE_EXACT));
-@@ -2703,7 +2842,11 @@ module parrotlet_hdr_tb;
+@@ -3118,7 +3257,11 @@ module parrotlet_hdr_tb;
  
      apply_initial_reset();
      case (test_name)
