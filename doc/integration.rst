@@ -104,9 +104,11 @@ after either pin falls, ``bvalid`` and ``rvalid`` also on that edge after
 ``rst_axil_n`` falls, and ``state_out_tvalid`` falls on the third
 ``clk_core`` edge after ``rst_core_n`` falls. A transfer taken before then
 completes on both sides. A response already waiting when ``rst_core_n``
-falls is still delivered. After release, the core takes two ``clk_core``
-edges and the register bus two ``clk_axil`` edges before they accept
-transfers, and the bus also waits for the core to leave reset.
+falls is still delivered. After release, ``pix_in_tready`` and
+``state_in_tready`` rise on the third ``clk_core`` edge after the pin
+rises, so the first beat is taken on the fourth. The register bus takes two
+``clk_axil`` edges before it accepts transfers, and it also waits for the
+core to leave reset.
 ``test_mode`` bypasses every synchronizer. The port-level rules are in
 *Parrotlet-HDR interface*, Resets.
 
@@ -187,12 +189,16 @@ Software sequence
 3. For each frame, write the next frame's staging registers any time after
    the current frame has started (STATUS.BUSY high) and before the next frame
    starts. An exposure pair with different gains needs its gain, black levels
-   and thresholds written in every frame's window.
+   and thresholds written in every frame's window. This relies on the
+   vertical blanking, in which software sees BUSY low before the next frame
+   starts. Without blanking, BUSY is low for only one ``clk_core`` cycle
+   between frames.
 4. Poll FRAME_COUNT or STATUS to follow progress. STATUS marker flags are
    cleared by writing one.
 5. To stop, clear CTRL.ENABLE and wait for STATUS.BUSY to fall. The frame
    that is running finishes, and so does a frame that starts on the edge that
-   takes the write.
+   takes the write. The last state word can still wait on ``state_out`` when
+   BUSY falls, so a core reset must wait until the sink has taken it.
 
 Noise-table entries are not shadowed. A write during a frame reaches the
 pixels around it in an order that is only partly fixed (*Parrotlet-HDR

@@ -171,6 +171,8 @@ it carries ``tuser`` and ``tlast`` at the same beats as the input.
 
 A frame starts when both inputs present a start beat (``tuser`` high,
 ``tlast`` low), ENABLE is set and the previous frame has left the pipeline.
+With ENABLE set, no frame running and both input slices empty, the frame
+starts on the ``clk_core`` edge after the later start beat is transferred.
 While ENABLE is clear and no frame is running, both inputs are held off (their
 slices fill and ``tready`` falls). While ENABLE is set and no frame is
 running, each input drops beats whose ``tuser`` is low, and holds its start
@@ -196,10 +198,14 @@ Markers
   ``clk_core`` edge that joins the faulty pair: with the sink ready and no
   earlier beat waiting in either input slice, the edge after the pair is
   accepted. Back halves that have
-  started finish and leave on state out; rows stored in the line window are
-  discarded, so state out ends the frame short, and FRAME_COUNT does not
-  count it. Each input then drops beats up to its own next start of frame, and
-  the two are joined there again. A beat with ``tuser`` high and ``tlast`` low
+  started finish and leave on state out, and rows stored in the line window
+  are discarded, so state out ends the frame short. With pairs and beats
+  counted from 0 in the frame, state out carries beat n of an aborted frame
+  exactly when pair n + W + 1 comes before the faulty pair, or pair n + W
+  for the last beat of a line. FRAME_COUNT does not count the frame. Each
+  input then drops beats up to its own next start of frame once ENABLE is
+  set, and the two are joined there again. While ENABLE is clear, the inputs
+  are held off. A beat with ``tuser`` high and ``tlast`` low
   is never dropped. Where it is not expected, it aborts the frame and then
   starts the next one.
 
@@ -237,8 +243,10 @@ read as zero and are ignored on write.
      - RO, W1C
      - [0] BUSY (RO), [8] PIX_MARKER_ERROR (W1C), [9] STATE_MARKER_ERROR (W1C)
      - 0
-     - BUSY is high from the start of a frame until its flush has left the
-       pipeline
+     - BUSY rises on the ``clk_core`` edge that starts a frame. It falls,
+       and FRAME_COUNT counts a completed frame, when at most the frame's
+       last state word is left to transfer. With the sink ready, that is the
+       edge that transfers it
    * - 0x008
      - FRAME_COUNT
      - RO
@@ -299,10 +307,11 @@ Responses
   Every access gets OKAY except these, which get SLVERR and change nothing:
   a write of WIDTH outside its legal set or HEIGHT outside 4 to 4095, a write
   whose WSTRB is not 0xF, a write to FRAME_COUNT or KNOTS, a read of
-  NOISE_TABLE (read data 0), and any access to an address not in the table,
+  NOISE_TABLE, and any access to an address not in the table,
   including NOISE_TABLE entries at or beyond ``4*KNOTS`` and addresses that
-  are not a multiple of 4. The legality of WIDTH and HEIGHT is judged on the
-  register's own bits; higher data bits are ignored.
+  are not a multiple of 4. A read that gets SLVERR returns data 0. The
+  legality of WIDTH and HEIGHT is judged on the register's own bits; higher
+  data bits are ignored.
 
 Handshakes
   The slave takes a write only when AW and W are both valid, and raises
@@ -328,9 +337,10 @@ and F is the first ``clk_core`` edge after E. The trigger pair of ``state_out``
 beat n is input pair n + W, two rows below, or the frame's last pair for the
 beats of the last two rows. A pair is accepted on the later of its two input
 transfers. These rows cover the entry that the update of the beat's own pixels
-reads. The level of each pair, which feeds the ghost test of its neighbours, is
-computed a few cycles after that pair is accepted, with the entry in use then,
-so a write during a frame can also change the ghost test of pixels near it.
+reads. The level of each pair feeds the ghost test of its neighbours, so a
+write during a frame can also change the ghost test of pixels near it. A pair
+accepted on or after F computes its level with the new entry, and a pair
+accepted before F with either entry.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +406,9 @@ so a write during a frame can also change the ghost test of pixels near it.
        is the second or third ``clk_axil`` edge after the pin rises. The
        access then completes normally
    * - stream beat in the first ``clk_core`` cycle after ``rst_core_n`` rises
-     - ``tready`` is low until the synchronizer releases; the first beats are
-       dropped unless they start a frame
+     - ``pix_in_tready`` and ``state_in_tready`` rise on the third
+       ``clk_core`` edge after the pin rises, so the first beat is taken on
+       the fourth. Beats are dropped unless they start a frame
 
 Clock domains and crossings
 ---------------------------
