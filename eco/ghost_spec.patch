@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index ea6d718..8e682b7 100644
+index dcb7889..07a4d29 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -270,8 +270,9 @@ read as zero and are ignored on write.
+@@ -281,8 +281,9 @@ read as zero and are ignored on write.
       - GHOST_THRESHOLD
       - RW
       - [4:0]
@@ -15,7 +15,7 @@ index ea6d718..8e682b7 100644
       - BLACK_LEVEL0..3
       - RW
 diff --git a/doc/plan.rst b/doc/plan.rst
-index 68a6844..93ab9dd 100644
+index a601993..c5e2b1d 100644
 --- a/doc/plan.rst
 +++ b/doc/plan.rst
 @@ -92,8 +92,10 @@ Innovation test
