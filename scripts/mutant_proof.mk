@@ -25,8 +25,10 @@ mutant-proof:
 	test "$$(cut -d ' ' -f 1 $(MUTANT_PROOF_DIR)/proof/status)" = PASS
 	grep -q "DONE (PASS, rc=0)" $(MUTANT_PROOF_DIR)/proof.log
 
-# The same proof with reset pulses that may span no clock edge must end in a
-# counterexample for both properties. An error, a timeout or a pass fails.
+# The same proof with the slices on the asynchronous reset, which clears
+# them between edges, and with reset pulses that may span no clock edge must
+# end in a counterexample for both properties. An error, a timeout or a pass
+# fails.
 mutant-proof-bad:
 	rm -rf $(MUTANT_PROOF_DIR)/short_reset $(MUTANT_PROOF_DIR)/short_reset.log && mkdir -p $(MUTANT_PROOF_DIR)
 	$(call mutant_proof_run,short_reset); status=$$?; \

@@ -1,6 +1,7 @@
 // Proof harness for the state-out slice's ready register after a core reset.
 module out_slice_proof #(
-  parameter int RESET_EDGES = 3                 // clk_core edges a reset pulse spans at least
+  parameter int RESET_EDGES = 3,                // clk_core edges a reset pulse spans at least
+  parameter bit SLICE_CLEARS_AT_ONCE = 1'b0     // the slices on the asynchronous reset
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -29,15 +30,23 @@ module out_slice_proof #(
   assign scan_en = 1'b0;
 
   // RESETS
+  logic core_arst_n;
   logic core_srst_n;
+  logic slice_arst_n;
+  logic slice_srst_n;
+  logic slice_reset_n;
 
-  hdr_reset_sync #(.ASYNC_OUTPUT(1'b0)) u_core_reset (
+  hdr_reset_sync u_core_reset (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .arst_n    (),
+    .arst_n    (core_arst_n),
     .srst_n    (core_srst_n)
   );
+
+  assign slice_arst_n = SLICE_CLEARS_AT_ONCE ? core_arst_n : 1'b1;
+  assign slice_srst_n = SLICE_CLEARS_AT_ONCE ? 1'b1 : core_srst_n;
+  assign slice_reset_n = SLICE_CLEARS_AT_ONCE ? core_arst_n : core_srst_n;
 
   // FRAME CONTROL
   logic push;
@@ -110,8 +119,8 @@ module out_slice_proof #(
   hdr_stream_slice #(.WIDTH(74)) u_out_slice (
     .clk       (clk_core),
     .scan_en   (scan_en),
-    .arst_n    (1'b1),
-    .srst_n    (core_srst_n),
+    .arst_n    (slice_arst_n),
+    .srst_n    (slice_srst_n),
     .in_data   (out_word),
     .in_valid  (push),
     .in_ready  (out_ready_flag),
@@ -135,8 +144,8 @@ module out_slice_proof #(
   hdr_stream_slice #(.WIDTH(74)) u_mutant_slice (
     .clk       (clk_core),
     .scan_en   (scan_en),
-    .arst_n    (1'b1),
-    .srst_n    (core_srst_n),
+    .arst_n    (slice_arst_n),
+    .srst_n    (slice_srst_n),
     .in_data   (out_word),
     .in_valid  (push),
     .in_ready  (mutant_ready_flag),
@@ -190,7 +199,7 @@ module out_slice_proof #(
 
   // PROPERTIES
   always @* begin
-    if (checking && core_srst_n) begin
+    if (checking && slice_reset_n) begin
       ready_before_push: assert (!push || out_ready_flag);
     end
     if (checking) begin
