@@ -32,8 +32,6 @@ module out_slice_proof #(
   // RESETS
   logic core_arst_n;
   logic core_srst_n;
-  logic slice_arst_n;
-  logic slice_srst_n;
   logic slice_reset_n;
 
   hdr_reset_sync u_core_reset (
@@ -44,8 +42,6 @@ module out_slice_proof #(
     .srst_n    (core_srst_n)
   );
 
-  assign slice_arst_n = SLICE_CLEARS_AT_ONCE ? core_arst_n : 1'b1;
-  assign slice_srst_n = SLICE_CLEARS_AT_ONCE ? 1'b1 : core_srst_n;
   assign slice_reset_n = SLICE_CLEARS_AT_ONCE ? core_arst_n : core_srst_n;
 
   // FRAME CONTROL
@@ -116,11 +112,10 @@ module out_slice_proof #(
 
   assign out_word = {push_tlast, push_tuser, lane_word};
 
-  hdr_stream_slice #(.WIDTH(74)) u_out_slice (
+  hdr_stream_slice #(.WIDTH(74), .SYNC_RESET(!SLICE_CLEARS_AT_ONCE)) u_out_slice (
     .clk       (clk_core),
     .scan_en   (scan_en),
-    .arst_n    (slice_arst_n),
-    .srst_n    (slice_srst_n),
+    .rst_n     (slice_reset_n),
     .in_data   (out_word),
     .in_valid  (push),
     .in_ready  (out_ready_flag),
@@ -141,11 +136,10 @@ module out_slice_proof #(
   logic        mutant_out_valid;
   logic        mutant_full;
 
-  hdr_stream_slice #(.WIDTH(74)) u_mutant_slice (
+  hdr_stream_slice #(.WIDTH(74), .SYNC_RESET(!SLICE_CLEARS_AT_ONCE)) u_mutant_slice (
     .clk       (clk_core),
     .scan_en   (scan_en),
-    .arst_n    (slice_arst_n),
-    .srst_n    (slice_srst_n),
+    .rst_n     (slice_reset_n),
     .in_data   (out_word),
     .in_valid  (push),
     .in_ready  (mutant_ready_flag),
