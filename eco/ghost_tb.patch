@@ -69,7 +69,7 @@ index 14bb0a4..e246d53 100644
  ``markers`` works out from the beat lists which input's markers go wrong
  first in each cut frame. When that happens inside the frame's own beats, the
 diff --git a/tb/parrotlet_hdr_tb.sv b/tb/parrotlet_hdr_tb.sv
-index abf73c0..0e16c17 100644
+index 911c349..a2fae26 100644
 --- a/tb/parrotlet_hdr_tb.sv
 +++ b/tb/parrotlet_hdr_tb.sv
 @@ -22,6 +22,7 @@ module parrotlet_hdr_tb;
@@ -232,7 +232,7 @@ index abf73c0..0e16c17 100644
    // MARKER ERRORS
    // The first joined beat whose markers differ from the frame's geometry
    // names the input or inputs that raise a flag. When one list ends first,
-@@ -2710,7 +2838,18 @@ module parrotlet_hdr_tb;
+@@ -2716,7 +2844,18 @@ module parrotlet_hdr_tb;
    // straight from their pins.
    task automatic run_test_mode();
      int slot;
@@ -252,7 +252,7 @@ index abf73c0..0e16c17 100644
      write_register(ADDR_CTRL, 1);
      slot = schedule_frame(0);
      void'(expect_frame(0, MODE_EXACT));
-@@ -3118,7 +3257,11 @@ module parrotlet_hdr_tb;
+@@ -3124,7 +3263,11 @@ module parrotlet_hdr_tb;
  
      apply_initial_reset();
      case (test_name)
