@@ -296,7 +296,9 @@ GATES = [
     Gate(r"u_shadows\.u_load_gate", "shadows", "load", any_of(core_field("frame_start", "frame_start"), in_reset)),
 
     # STREAM SLICES
-    Gate(r"u_(?P<slice>pix|state|out)_slice\.u_out_gate", "{slice} slice", "output", slice_output_load),
+    # State out resets on a clock edge, so its output register also loads in reset.
+    Gate(r"u_(?P<slice>pix|state)_slice\.u_out_gate", "{slice} slice", "output", slice_output_load),
+    Gate(r"u_(?P<slice>out)_slice\.u_out_gate", "{slice} slice", "output", any_of(slice_output_load, in_reset)),
     Gate(r"u_(?P<slice>pix|state|out)_slice\.u_skid_gate", "{slice} slice", "skid", slice_skid_load),
 
     # REGISTER BANK
