@@ -125,7 +125,8 @@ Inside the block the pin reaches its synchronizers within one core period
 (8.333 ns, clock latency aside). Only ``pix_in_tready`` and
 ``state_in_tready`` change without a clock edge, and they fall when
 ``rst_core_n`` falls. The delays from the pin, from the hand-off check's
-read-back (``make handoff``, run 022), are:
+read-back of the 120 MHz grade's views after ECO 1 (``make
+eco-release-views``, run 022), are:
 
 .. list-table::
    :header-rows: 1
@@ -136,40 +137,25 @@ read-back (``make handoff``, run 022), are:
      - typical (ns)
      - fast (ns)
    * - ``rst_core_n``
-     - its five synchronizer inputs
-     - 0.339 to 0.687
-     - 0.210 to 0.423
-     - 0.139 to 0.273
-   * - ``rst_core_n``
-     - ``awready``, ``wready``, ``arready``
-     - 1.328 to 1.713
-     - 0.812 to 1.032
-     - 0.520 to 0.654
+     - its four synchronizer inputs
+     - 0.625 to 1.027
+     - 0.382 to 0.618
+     - 0.245 to 0.383
    * - ``rst_core_n``
      - ``pix_in_tready``
-     - 2.225 to 2.466
-     - 1.340 to 1.486
-     - 0.856 to 0.948
+     - 3.219 to 3.565
+     - 1.938 to 2.146
+     - 1.248 to 1.382
    * - ``rst_core_n``
      - ``state_in_tready``
-     - 2.851 to 3.158
-     - 1.752 to 1.941
-     - 1.138 to 1.261
-   * - ``rst_core_n``
-     - ``state_out_*`` (75 pins)
-     - 3.216 to 5.536
-     - 2.016 to 3.483
-     - 1.329 to 2.307
+     - 5.993 to 6.630
+     - 3.619 to 4.004
+     - 2.352 to 2.602
    * - ``rst_axil_n``
-     - its three synchronizer inputs
-     - 0.208 to 0.251
-     - 0.127 to 0.158
-     - 0.085 to 0.103
-   * - ``rst_axil_n``
-     - ``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``
-     - 1.204 to 1.652
-     - 0.729 to 0.996
-     - 0.466 to 0.633
+     - its synchronizer input
+     - 0.799 to 0.886
+     - 0.490 to 0.541
+     - 0.323 to 0.360
 
 A stream source that samples ``pix_in_tready`` or ``state_in_tready`` must
 treat their fall at reset assertion as asynchronous. The beats that it then
@@ -452,10 +438,10 @@ as it crosses the grades' straps.
      - ``parrotlet_hdr``, ``parrotlet_hdr-eco``
      - ``parrotlet_hdr-140``, ``parrotlet_hdr-140-eco``
      - ``parrotlet_hdr-compact``, ``parrotlet_hdr-compact-eco``
-   * - power, workload / paced run (typical)
-     - 40.79 / 30.23 mW
-     - 47.81 / 35.41 mW
-     - 40.57 / 30.04 mW after ECO 1, within its locked 40.8 mW and its 30.23 mW target (run 020)
+   * - power, workload after ECO 1 (typical)
+     - 41.09 mW (run 022)
+     - 48.15 mW (run 022)
+     - 40.84 mW (run 022), over its locked 40.8 mW
    * - energy per pixel at the workload
      - 0.170 nJ
      - 0.171 nJ
@@ -941,15 +927,18 @@ below stay thin or unchecked.
 Compact derivative
 ~~~~~~~~~~~~~~~~~~
 
-* Its workload power is 40.54 mW on the base and 40.57 mW after ECO 1,
-  0.23 mW within the locked 40.8 mW, and its paced run draws 30.04 mW after
-  ECO 1 against the project's 30.23 mW target (run 020). Both rest on a
-  placement density of 0.80. Of the densities tried, 0.76 spread the tree
-  0.333 ns, over the 0.30 ns limit, where 0.72 and 0.80 held it, so a change
-  that moves its placement must be judged at the tree again.
+* Its workload power is 40.81 mW on the base and 40.84 mW after ECO 1 on
+  the layout of the mended RTL (run 022), over the locked 40.8 mW, and its
+  paced run draws 30.235 mW against the project's 30.23 mW target. The
+  locked figure is the 120 MHz grade's of release 1.3. On the mended RTL
+  that grade draws 41.08 mW. The goal is open in ``signoff/pending``, and
+  the derivative is not released. Of the densities tried in run 020, 0.76
+  spread the tree 0.333 ns, over the 0.30 ns limit, where 0.72 and 0.80
+  held it, so a change that moves its placement must be judged at the tree
+  again.
 * Its placement prices power beside area and timing and packs the band
-  below the strips at 0.80, which leaves setup at +0.782 ns, 0.37 ns above
-  the kept margin and 0.35 ns below run 016's.
+  below the strips at 0.80. Its power recovery keeps the +0.417 ns kept
+  margin, and setup is +0.922 ns at sign-off (run 022).
 * Its global route clears the X channel's mouth with 20% mouth blockages
   reaching 80 um up the channels and 0.45 of Metal2 in reserve, where the
   grades keep 0.65. At density 0.80 the noise table stands in the band at
@@ -1091,24 +1080,19 @@ Verification
   run 016). The proved chain does not look for glitches on clocks and
   resets, and it compares the functional mode alone, so scan rests on the
   scan shift simulation.
-* One mutant survives the draw (``u_out_slice.in_ready`` stuck at 1). The
-  state-out slice's ready output is unconnected at the top, and it differs
-  from ``~full`` only in the first cycle after reset, when the stage before
-  it is always empty, so no input can reach it. ``make mutant-proof``
-  proves this for every reset pulse that keeps the rule of *Parrotlet-HDR
-  interface*, Resets, with ``scan_en`` low and ``test_mode`` high or low.
-  The slice never sees a push while that register is low, and a copy with
-  the register stuck at 1 keeps the same outputs. The proof reads the reset
-  synchronizer, frame control and slice RTL unchanged, leaves the other
-  inputs of frame control and the slice free between clock edges too, and
-  models the kit's clock gate by its latch function. It lets the
-  synchronizer's asynchronous and synchronous stages see the pin alike at
-  every edge. A release that they resolve on different edges moves the
-  slice's release by one edge against frame control's, and frame control
-  cannot push until 12 edges after it leaves reset (the depth of its slot
-  pipeline). ``make mutant-proof-bad`` allows a pulse that spans no clock
-  edge, and both properties fail, because frame control stays out of reset
-  and pushes in the first cycle after the slice's release.
+* No mutant of the mended RTL's draw survives (30 of 30 and 20 of 20 caught,
+  run 022). The draw of the RTL before the reset mend left
+  ``u_out_slice.in_ready`` stuck at 1, which is no longer drawn. Its proof
+  stays: ``make mutant-proof`` shows that the state-out slice never sees a
+  push while that register is low and that a copy with the register stuck
+  at 1 keeps the same outputs, for every reset pulse that keeps the rule of
+  *Parrotlet-HDR interface*, Resets, with ``scan_en`` low and ``test_mode``
+  high or low. The proof reads the reset synchronizer, frame control and
+  slice RTL unchanged and models the kit's clock gate by its latch function
+  and the bypass multiplexer by its logic. Since the slice and frame control
+  now leave reset on the same edge, ``make mutant-proof-bad`` puts the slices
+  on the asynchronous reset, as they stood before the mend, and allows a
+  pulse that spans no clock edge. Both properties then fail.
 * The bench infers the edge that starts a frame from the third beat's
   acceptance, and it checks a mid-frame table write with the sink always
   ready and ghost detection off (*Parrotlet-HDR testbench*, Limits).

@@ -2249,4 +2249,8 @@ sign-off ran in both modes. The south-edge port order was recorded then (see
 needs a reason from a report, a review or a failing test, and goes through
 the same review as the plan. The findings R6 and R7 of the design review
 changed the RTL after freeze (the register bus held off during a core reset,
-and malformed start beats dropped per input).
+and malformed start beats dropped per input). The findings M1 and M2 changed it again (every
+output but the input streams' ``tready`` on its own clock's edges, and the
+STATUS clear on one core edge), and every variant was laid out anew in run
+022. The table in *Compact derivative*, As built, gives the layouts before
+that change.

@@ -18,6 +18,16 @@ corner. A dash means the stage did not produce the figure.
      - DRC count
      - core area (mm2)
      - record
+   * - 022
+     - Record the sign-off figures of all six configurations on the layouts of the mended RTL (1ad5d80)
+     - GDS, ECO 1 and the whole sign-off with --record, built in the main working copy
+     - 0.730, 0.516, 0.922; ECOs 0.730, 0.504, 0.922
+     - 0.000
+     - 0.054, 0.048, 0.078
+     - 0
+     - 0
+     - 3.001, 2.405
+     - SIGNOFF PASS for both grades and their ECOs; compact open on power (40.81 mW); 120 MHz spare reach 176.5 um for one cell
    * - 021
      - Record the compact derivative's sign-off figures at placement density 0.80 (6a30cbe)
      - release run of the three variants and their ECOs from a clean clone, to the end

@@ -24,83 +24,87 @@ register bus and scan on the west edge.*
 
 ## Targets and results
 
-The grades' figures are those of release 1.4, built from commit 62c7002 in
-run 014, for each design after ECO 1 (its base in parentheses where it
-differs), or for the base where a check runs on the base alone. The 140 MHz
-grade's figures from project checks were recorded in run 013 on the same
-layout. The compact derivative's come from run 020 (the layouts of commit
-dedc7c8), with the sign-off run with `--record` on its base and on ECO 1;
-it has not been released yet. Setup,
-hold, throughput, latency, power, IR drop along the straps, DRC, LVS,
-coverage and mutants are measured by the sign-off command, the rest by the
-project's own checks (`make grade-signoff`).
+All three variants were laid out again in run 022 on the RTL with the reset
+and STATUS mends (review rows M1 and M2), and ECO 1 was made again on each.
+The rows for setup, hold, power, cells, coverage and mutants, spare reach and
+ECO 1 give run 022's figures, after ECO 1 with the base in parentheses where
+it differs. The other rows give the figures of the layouts before the mend
+(release 1.4 for the grades, run 020 for the compact derivative). Their
+checks ran again in run 022 and passed, and their figures there were not
+copied into this table. Setup, hold, throughput, latency, power, IR drop
+along the straps, DRC, LVS, coverage and mutants are measured by the sign-off
+command, the rest by the project's own checks (`make grade-signoff`).
 
 | target | specification | 120 MHz grade | 140 MHz grade | compact derivative |
 |---|---|---|---|---|
-| core clock, setup at slow (5% OCV, 3% uncertainty) | 8.333 ns, or 7.142 ns at 140 MHz, keeping +0.417 ns for later changes | +0.842 ns (+0.840) | +0.589 ns (+0.588) | +0.782 ns, goal at least +0.417 |
-| hold at fast, 50 ps uncertainty, functional / shift | no violation | +0.054 / +0.058 ns | +0.070 / +0.072 ns | +0.072 / +0.076 ns (+0.071 / +0.076) |
+| core clock, setup at slow (5% OCV, 3% uncertainty) | 8.333 ns, or 7.142 ns at 140 MHz, keeping +0.417 ns for later changes | +0.730 ns | +0.504 ns (+0.516) | +0.922 ns, goal at least +0.417 |
+| hold at fast, 50 ps uncertainty, functional | no violation | +0.054 ns | +0.048 ns | +0.078 ns |
 | throughput | 240 Mpixel/s, or 280 at 140 MHz | 240.01 Mpixel/s | 280.03 Mpixel/s | 240.01 Mpixel/s |
 | update latency | at most 16 cycles | 15 (workload), 16 (paced) | 15 (workload), 16 at most at sensor rate | 15 (workload), 16 (paced) |
 | register file read | one cycle, every flop behind a clock gate | +2.280 ns at slow, hold +0.118 ns, 720 flops behind 34 gates | +2.218 ns (+2.222), hold +0.644 ns (+0.643), every flop gated | +2.282 ns at slow, hold +0.109 ns, 720 flops behind 34 gates (base) |
-| cells | about 32,000, ceiling 64,000 | 32,019 at synthesis, 32,099 from ECO 1's patched RTL | 32,392, cell area 0.80% above the 120 MHz grade's, within 5% | 32,019, the 120 MHz grade's netlist |
+| cells | about 32,000, ceiling 64,000 | 32,530 at synthesis, 32,373 from ECO 1's patched RTL | 32,514 | 32,530, the 120 MHz grade's netlist |
 | outline | 1.6:1 at 52% starting utilization, or 1,989.60 x 1,243.62 um for the compact derivative | 2,219.52 x 1,387.26 um, 54.6% routed | the same outline, 55.5% routed | 1,989.60 x 1,243.62 um at 64.6% starting utilization (65% +- 1), placed at density 0.80, 68.3% routed |
 | pins | streams south in the hub's order, bus, clocks, resets and scan west | 180 south in order, 134 west | the 120 MHz grade's pins and order | the same edges and order at other places, straps at the same pitch and offset (`make variant-pins`) |
 | scan | eight chains, shift at 25 MHz | 8 chains of 614 or 615 flops, shift simulation passes | 8 chains, shift simulation passes | 8 chains, shift simulation passes |
 | static IR drop, current density | within 3% per rail, the kit's DC limits | 0.10% along the straps, 0.13% at 400 um crossings, 11.1% of the limit | 0.14%, 0.17%, 12.3% of the limit | 0.14% along the straps, 0.20% at 400 um crossings, 18.3% of the limit (base) |
 | clock gating | no stage clock without a valid pixel, no needless SRAM enable | none on any bench run outside three stated residues | the same | the same (gating audit on the base) |
-| power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 40.79 mW, 0.170 nJ | 47.81 mW, 0.171 nJ | 40.57 mW (40.54), goal at most 40.8 |
-| power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | 30.23 mW | 35.41 mW, 31.25 mW estimated at sensor rate | 30.04 mW (30.02), 30.05 mW estimated at sensor rate |
+| power, workload | at most 50.0 mW, or 0.180 nJ a pixel at 140 MHz, or 40.8 mW for the compact derivative | 41.09 mW (41.08), 0.171 nJ | 48.15 mW (48.14), 0.172 nJ | 40.84 mW (40.81), open against the locked 40.8 (`signoff/pending`) |
+| power, paced run | at most 36.66 mW, or 42.8 mW at 140 MHz, or 30.23 mW for the compact derivative | figure of release 1.4: 30.23 mW | figure of release 1.4: 35.41 mW | 30.235 mW (run 022), over the 30.23 mW target |
 | DRC, LVS, antennas, signal layers Metal1 to Metal5 | clean | clean | clean | clean |
-| coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps, 29 of 30 and 20 of 20 mutants; the survivor is proved unable to change an output (`make mutant-proof`) | met | met |
+| coverage and mutants | the sign-off's bars | 100% lines and branches outside the excluded clamps, 30 of 30 and 20 of 20 mutants, none surviving | met | met |
 | timing models | each corner near flat timing through the ports | within 4 ps optimistic and 9 ps pessimistic | within 13 ps | within 8 ps optimistic and 12 ps pessimistic on the base (run 020) |
 | clock pins | `clk_axil` within 100 ps of `clk_core` | tolerates 206 ps late, 239 ps early | 196 ps late, 206 ps early | tolerates 303 ps late, 253 ps early |
-| spare cells | a free spare of each type within 135 um of every logic cell | worst 120 um, up to 269 um after ECO 1 (reported only) | worst 114 um, also after ECO 1 | worst 115 um on the base, 115 um after ECO 1 |
-| ECO 1 | metal only, on spares alone | 22 spares, 54 nets rerouted | 22 spares, 59 nets rerouted | 22 spares, 59 nets of the script and 1 neighbour, no clock net changed |
+| spare cells | a free spare of each type within 135 um of every logic cell | one cell at 176.5 um on the base (missed), see Open | within 135 um | within 135 um |
+| ECO 1 | metal only, on spares alone | 22 spares, 56 nets changed, no clock net | 22 spares, 58 nets changed, no clock net | 22 spares, 54 nets changed, no clock net |
 
 ## Closed and open
 
 Closed:
 
-- Both grades and both ECOs are signed off. `parrotlet_hdr`,
-  `parrotlet_hdr-eco`, `parrotlet_hdr-140` and `parrotlet_hdr-140-eco` gave
-  SIGNOFF PASS with LOCK PASS from a clean checkout, and every project check
-  passed with its bad input (run 014, and again in run 019 on commit
-  446ac20, which rebuilt both layouts byte for byte).
-- The RTL is frozen. ECO 1 (the inclusive ghost test) is made in metal on
-  spares alone, in both grades.
-- The hand-off views of both grades are committed with their manifests, and
-  their pins and pin order agree.
-- The compact derivative is built in 1,989.60 x 1,243.62 um, placed at
-  density 0.80, with 0 overflow at global route, setup +0.782 ns and hold
-  +0.071 ns at sign-off, and workload power 40.54 mW (40.57 mW after
-  ECO 1) within its locked 40.8 mW; the paced run draws 30.02 mW (30.04)
-  against the 30.23 mW target (run 020). ECO 1 on it holds every clock net
-  (60 nets changed, none a clock net). Its views are in `views/compact/`
-  and keep the 120 MHz grade's pins by edge and rank and its straps' pitch
-  and offset.
+- Every output but the input streams' `tready` changes only on its own
+  clock's edges, also when a reset falls between edges, and a STATUS
+  write-one-to-clear acts on one core edge (review rows M1 and M2). The bench
+  checks both and fails on the RTL before the mend.
+- Both grades and both ECOs are signed off on the new layouts.
+  `parrotlet_hdr`, `parrotlet_hdr-eco`, `parrotlet_hdr-140` and
+  `parrotlet_hdr-140-eco` gave SIGNOFF PASS with `--record` in the main
+  working copy (run 022). This was not a run from a clean checkout.
+- ECO 1 (the inclusive ghost test) is made again in metal on spares alone
+  on every variant, since the locked bench cases keep the release-1.2 ghost
+  test in the base RTL. No ECO changed a clock net.
+- The hand-off views of all three variants are committed with their
+  manifests, and their pins and pin order agree (`make grade-pins`,
+  `make variant-pins`).
 - The equivalence chain is proved: every synthesized netlist against its
   RTL with all compare points decided, and the final netlist against it.
 
 Open:
 
-- Release 1.5 is not made. Its release run from a clean checkout of commit
-  6a30cbe (run 021) rebuilt all three layouts byte for byte and gave
-  SIGNOFF PASS with LOCK PASS for all six configurations, and every project
-  check passed but one: the compact ECO's hold trial, which expects the ECO
-  made without its clock nets held to move a clock net, and on this layout
-  it moved none. The trial stays in as a listed miss.
-- The 140 MHz grade keeps only 0.171 ns above the kept margin, and its setup
-  moved by 0.1 to 0.2 ns between runs.
-- In the 120 MHz grade the spare reach after ECO 1 is up to 269 um, beyond
-  the 135 um planned, and is only reported.
+- No release is made on the mended RTL. The release run
+  (`make signoff SIGNOFF_FLAGS=--release`, about 3 hours) was not run.
+- The 120 MHz grade misses the spare reach on its base for one cell: the
+  level memory's write-enable driver, which repair moved to the SRAM's pin
+  edge, lies 176.5 um from a free spare against 135 um (run 022).
+- The compact derivative draws 40.81 mW (40.84 after ECO 1) against its
+  locked 40.8 mW, which is the 120 MHz grade's figure of release 1.3; on the
+  mended RTL the 120 MHz grade itself draws 41.08 mW. The goal stays open in
+  `signoff/pending`, and the paced run (30.235 mW) misses the project's
+  30.23 mW. The compact ECO's hold trial still finds no clock net moved
+  without the hold. The derivative is not released.
+- In run 022 the gating audit failed on all three variants on the state-out
+  slice's gate, which now also pulses in reset, and the power split's bad
+  inputs named a register suffix that synthesis no longer gives. Both were
+  corrected after that run. The corrected audit passed on the 120 MHz grade;
+  it was not run again on the other two.
 
 Every other thin or unchecked point is listed in
 [*Parrotlet-HDR integration notes*, Limitations](doc/integration.rst#limitations).
 
 ## Releases
 
-- **Release 1.5** (the compact derivative) is not made: its release run
-  (run 021) fails only on the compact ECO's hold trial. See Open above.
+- No release is made on the mended RTL (run 022). Release 1.4's layouts
+  hold the reset fault of review row M1 and the W1C fault of row M2.
+- **Release 1.5** (the compact derivative) is not made.
 - **Release 1.4** is commit 62c7002 (*Start another grade's make without both
   flow paths that the calling make exports, ...*). It adds the 140 MHz grade
   of the frozen RTL in the same outline, pins and pin order, with ECO 1 made
@@ -135,7 +139,7 @@ make ci
 It runs three builds side by side, each in its own make. The 120 MHz grade's
 runs the model's unit tests, the sign-off's lock, design, bench, coverage
 and mutant checks, the patched model and bench of ECO 1, the assertion bench
-of the shadow exceptions, the proof that the surviving mutant is unobservable
+of the shadow exceptions, the proof that a mutant of earlier draws is unobservable
 and the pin comparisons (`make variant-pins` holds
 the compact derivative's views to the 120 MHz grade's pins), each with its
 bad inputs, and then the flow through placement with equivalence, the
@@ -161,7 +165,7 @@ so a failing check does not keep the later ones from running.
 | `make model` | regenerates the bench cases from the model |
 | `make place` | runs the flow to detailed placement |
 | `make handoff` | writes and checks the views for the SoC |
-| `make mutant-proof` | proves that the mutant which survives the draw cannot change an output under the reset rule |
+| `make mutant-proof` | proves that the state-out slice's ready register stuck at 1, a survivor of the draw before the reset mend, cannot change an output under the reset rule |
 | `make integration-trial` | routes a top that holds the block's abstract alone |
 | `make power-split`, `make power-sensor-rate` | power of the workload and paced runs by class and unit, and the estimate at sensor rate |
 | `make spare-cells`, `make spare-cells-left` | the spares' reach on the base and after ECO 1 |
