@@ -443,9 +443,9 @@ as it crosses the grades' straps.
      - 48.15 mW (run 022)
      - 40.84 mW (run 022), over its locked 40.8 mW
    * - energy per pixel at the workload
-     - 0.170 nJ
      - 0.171 nJ
-     - 0.169 nJ
+     - 0.172 nJ
+     - 0.170 nJ
 
 Each variant also has a paced sign-off configuration for its base and its
 ECO, which measures the power of the paced run.
