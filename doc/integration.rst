@@ -106,9 +106,10 @@ after either pin falls, ``bvalid`` and ``rvalid`` also on that edge after
 completes on both sides. A response already waiting when ``rst_core_n``
 falls is still delivered. After release, ``pix_in_tready`` and
 ``state_in_tready`` rise on the third ``clk_core`` edge after the pin
-rises, so the first beat is taken on the fourth. The register bus takes two
-``clk_axil`` edges before it accepts transfers, and it also waits for the
-core to leave reset.
+rises, so the first beat is taken on the fourth. Apart from a transfer
+taken up to the second ``clk_axil`` edge after the fall, the register bus
+takes two ``clk_axil`` edges before it accepts transfers, and it also waits
+for the core to leave reset.
 ``test_mode`` bypasses every synchronizer. The port-level rules are in
 *Parrotlet-HDR interface*, Resets.
 

@@ -404,7 +404,9 @@ accepted before F with either entry.
        ``clk_core`` edges). ``awready``, ``wready`` and ``arready`` can rise
        on the first ``clk_axil`` edge after the third ``clk_core`` edge, which
        is the second or third ``clk_axil`` edge after the pin rises. The
-       access then completes normally
+       access then completes normally. A pulse that rises before the second
+       ``clk_axil`` edge after its fall can still take a transfer on that
+       edge, and the transfer completes
    * - stream beat in the first ``clk_core`` cycle after ``rst_core_n`` rises
      - ``pix_in_tready`` and ``state_in_tready`` rise on the third
        ``clk_core`` edge after the pin rises, so the first beat is taken on
@@ -499,6 +501,12 @@ the pin falls.
 A pin that falls within a flop's setup time before the first edge can be
 counted from the next edge instead, so every edge named here may be one
 later.
+
+At power-up every output but ``pix_in_tready`` and ``state_in_tready`` is
+unknown until its reset has acted, which is on the third ``clk_core`` edge
+for ``state_out`` and on the second ``clk_axil`` edge for the bus
+handshakes. The stream sink and the bus master must be held in reset, or
+ignore these outputs, until then.
 
 While ``rst_core_n`` is low, ``pix_in_tready`` and ``state_in_tready`` are
 low from the moment the pin falls, and the beats in the input slices are
